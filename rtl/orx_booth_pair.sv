@@ -18,15 +18,13 @@ module orx_booth_pair #(
 
   localparam int DIGITS = 8;
   localparam int ROWS = 2 * DIGITS + 2;
-  localparam int LEVELS = 5;
 
-  function automatic int row_count(input int level);
-    int count;
-    count = ROWS;
-    for (int l = 0; l < level; l++) begin
-      count = 2 * (count / 3) + count % 3;
-    end
-    return count;
+  // Carry row of one three-to-two step
+  // The top majority bit drops, so every row stays modulo 2^33.
+  function automatic logic [32:0] carry_row(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
+    logic [32:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[31:0], 1'b0};
   endfunction
 
   // Sign bits of every row are replaced by their inverse, which offsets each row by -2^(17+2i).
@@ -59,7 +57,7 @@ module orx_booth_pair #(
 
   // Select partial products
   // The negate bit of digit i goes into the free low bits of row i+1, and the last one into its own row.
-  logic [32:0] rows [LEVELS + 1][ROWS];
+  logic [32:0] partial [ROWS];
 
   for (genvar n = 0; n < 2; n++) begin : g_product
     for (genvar i = 0; i < DIGITS; i++) begin : g_row
@@ -70,40 +68,54 @@ module orx_booth_pair #(
       assign flipped = selected ^ {18{negative[n][i]}};
       assign placed = 33'({~flipped[17], flipped[16:0]}) << (2 * i);
       if (i == 0) begin : g_first
-        assign rows[0][n * DIGITS + i] = placed;
+        assign partial[n * DIGITS + i] = placed;
       end else begin : g_next
-        assign rows[0][n * DIGITS + i] = placed | (33'(negative[n][i - 1]) << (2 * i - 2));
+        assign partial[n * DIGITS + i] = placed | (33'(negative[n][i - 1]) << (2 * i - 2));
       end
     end
   end
 
-  assign rows[0][2 * DIGITS] = OFFSET | (33'(negative[0][DIGITS - 1]) << (2 * DIGITS - 2));
-  assign rows[0][2 * DIGITS + 1] = 33'(negative[1][DIGITS - 1]) << (2 * DIGITS - 2);
+  assign partial[2 * DIGITS] = OFFSET | (33'(negative[0][DIGITS - 1]) << (2 * DIGITS - 2));
+  assign partial[2 * DIGITS + 1] = 33'(negative[1][DIGITS - 1]) << (2 * DIGITS - 2);
 
   // Compress three rows into two per level
-  // The last level is left to the next pipeline stage.
-  for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int GROUPS = row_count(l) / 3;
-    localparam int REST = row_count(l) % 3;
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      logic [32:0] a;
-      logic [32:0] b;
-      logic [32:0] c;
-      logic [32:0] majority;
-      assign a = rows[l][3 * g];
-      assign b = rows[l][3 * g + 1];
-      assign c = rows[l][3 * g + 2];
-      assign majority = (a & b) | (a & c) | (b & c);
-      assign rows[l + 1][2 * g] = a ^ b ^ c;
-      assign rows[l + 1][2 * g + 1] = {majority[31:0], 1'b0};
-    end
-    for (genvar r = 0; r < REST; r++) begin : g_rest
-      assign rows[l + 1][2 * GROUPS + r] = rows[l][3 * GROUPS + r];
-    end
+  // Each level has its own array so that Verilator can order the tree statically (UNOPTFLAT).
+  logic [32:0] level_1 [12];
+  logic [32:0] level_2 [8];
+  logic [32:0] level_3 [6];
+  logic [32:0] level_4 [4];
+
+  // Reduce eighteen rows to twelve
+  for (genvar g = 0; g < 6; g++) begin : g_level_1
+    assign level_1[2 * g] = partial[3 * g] ^ partial[3 * g + 1] ^ partial[3 * g + 2];
+    assign level_1[2 * g + 1] = carry_row(partial[3 * g], partial[3 * g + 1], partial[3 * g + 2]);
   end
 
-  assign row_0 = rows[LEVELS][0];
-  assign row_1 = rows[LEVELS][1];
-  assign row_2 = rows[LEVELS][2];
+  // Reduce twelve rows to eight
+  for (genvar g = 0; g < 4; g++) begin : g_level_2
+    assign level_2[2 * g] = level_1[3 * g] ^ level_1[3 * g + 1] ^ level_1[3 * g + 2];
+    assign level_2[2 * g + 1] = carry_row(level_1[3 * g], level_1[3 * g + 1], level_1[3 * g + 2]);
+  end
+
+  // Reduce eight rows to six
+  for (genvar g = 0; g < 2; g++) begin : g_level_3
+    assign level_3[2 * g] = level_2[3 * g] ^ level_2[3 * g + 1] ^ level_2[3 * g + 2];
+    assign level_3[2 * g + 1] = carry_row(level_2[3 * g], level_2[3 * g + 1], level_2[3 * g + 2]);
+  end
+
+  assign level_3[4] = level_2[6];
+  assign level_3[5] = level_2[7];
+
+  // Reduce six rows to four
+  for (genvar g = 0; g < 2; g++) begin : g_level_4
+    assign level_4[2 * g] = level_3[3 * g] ^ level_3[3 * g + 1] ^ level_3[3 * g + 2];
+    assign level_4[2 * g + 1] = carry_row(level_3[3 * g], level_3[3 * g + 1], level_3[3 * g + 2]);
+  end
+
+  // Reduce four rows to three
+  // The last level is left to the next pipeline stage.
+  assign row_0 = level_4[0] ^ level_4[1] ^ level_4[2];
+  assign row_1 = carry_row(level_4[0], level_4[1], level_4[2]);
+  assign row_2 = level_4[3];
 
 endmodule
