@@ -17,8 +17,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The bumps feed M9 at a 50 um pitch. M7 straps every 12.5 um carry the mesh down to M6
 # and leave most M7 tracks to signals.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 50.0 -offset 12.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 50.0 -offset 12.5
+
+# Reach every edge of the core
+# With the first pair 12.5 um in, the last M9 pair stopped 40 um short of the east edge and the
+# top M8 pair 27 um short of the north edge, and the Gram macro in that corner saw 6% of drop.
+# Pairs 2 um from the west edge give seven M9 pairs across the core, and M8 at half the bump
+# pitch halves the current that each M8 segment carries to the M7 straps.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 50.0 -offset 2.0
 
 # Stack the vias
 # pdngen's default arrays break the deck's cut spacing above M6: V6 wants 45 nm between cuts
