@@ -23,6 +23,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-clk_nets {core_clk adc_clk tx_clk pclk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export KAGERA_BALANCE_WINDOW = 40
+# Leaf buffers with 13 or more gates are split, and registers over 50 um from their clock buffer
+# get one of their own (flow/clock_slew.tcl).
+export KAGERA_CLOCK_SPLIT_GATES = 13
+export KAGERA_CLOCK_REACH = 50
 
 # Timing repair
 # Setup repair after the tree works on the worst fifth of the failing endpoints, to keep the stage

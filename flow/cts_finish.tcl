@@ -21,6 +21,9 @@ estimate_parasitics -placement
 set macro_clock_pins [get_pins -of_objects [get_cells [lmap entry $::kagera_macro_clocks {lindex $entry 0}]] -filter "name == clk"]
 unset_clock_latency $macro_clock_pins
 
+# Split crowded and stretched clock nets
+source $::env(PROJECT_DIR)/flow/clock_slew.tcl
+
 # Balance the leaves
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 
