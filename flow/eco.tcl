@@ -73,16 +73,72 @@ repair_timing_helper -setup
 repair_timing_helper -hold
 
 # Legalize the new and resized cells
-detailed_placement
-check_placement -verbose
-
-# Free the wires of every net whose cells changed
-set touched {}
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the changed cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] new, resized or moved cells"
+
+# Index the cells by location
+set bin 5000
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend bins $x,$y $inst
+    }
+  }
+}
+
+# Free the wires of every changed cell and of its neighbours
+# The pins beside a new or resized cell can lose their access points, and the router then stops
+# (DRT-1231) on nets that were not touched, so their wires are freed too.
+set reach 1000
+set freed_cells {}
+foreach inst $changed {
+  dict set freed_cells [$inst getName] $inst
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $reach}]
+  set x_high [expr {[$box xMax] + $reach}]
+  set y_low [expr {[$box yMin] - $reach}]
+  set y_high [expr {[$box yMax] + $reach}]
+  for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+    for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
+      if {![dict exists $bins $x,$y]} {
+        continue
+      }
+      foreach other [dict get $bins $x,$y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x_low && [$other_box xMin] <= $x_high && [$other_box yMax] >= $y_low && [$other_box yMin] <= $y_high} {
+          dict set freed_cells [$other getName] $other
+        }
+      }
+    }
+  }
+}
+set touched {}
+dict for {name inst} $freed_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -101,11 +157,22 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [dict size $touched] nets of [dict size $freed_cells] cells rerouted"
 
 # Route the changes
+# If the router still stops on a pin, every signal wire is freed and routed again on the same
+# guides, which costs about a full detailed route.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "eco: detailed route stopped ($message), so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
 
 # Refill and reconnect supplies
 filler_placement $::env(FILL_CELLS)
@@ -119,4 +186,5 @@ report_worst_slack -min
 report_tns
 write_db $::env(KAGERA_ECO_OUTPUT)
 write_sdc -no_timestamp [file rootname $::env(KAGERA_ECO_OUTPUT)].sdc
+file copy -force [file rootname $::env(KAGERA_ECO_OUTPUT)].sdc [file join [file dirname $::env(KAGERA_ECO_OUTPUT)] 6_final.sdc]
 puts "eco: wrote $::env(KAGERA_ECO_OUTPUT)"

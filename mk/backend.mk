@@ -13,13 +13,17 @@ BACKEND_CORES ?= 8
 BACKEND_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk WORK_HOME=$(BACKEND_HOME) \
 	NUM_CORES=$(BACKEND_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_TOP_PARAMS="GRAM_COLUMNS $(GRAM_COLUMNS)"
 
-# ECO input and optional parasitics, one SPEF per corner
+# ECO on the routed design, with the sign-off parasitics of that design
+# The ECO is a flow variant of its own, so its final report and GDS come from the stock steps.
+ECO_RESULTS := $(BACKEND_HOME)/results/asap7/kagera_orx/eco
 ECO_INPUT ?= $(BACKEND_RESULTS)/6_final.odb
 ECO_SDC ?= $(BACKEND_RESULTS)/6_final.sdc
-ECO_SPEF_SLOW ?=
-ECO_SPEF_FAST ?=
+ECO_PARASITICS_OUT ?= build/signoff/eco_parasitics
+ECO_SPEF_SLOW ?= $(CURDIR)/$(ECO_PARASITICS_OUT)/parasitics/SS.spef
+ECO_SPEF_FAST ?= $(CURDIR)/$(ECO_PARASITICS_OUT)/parasitics/FF.spef
+SIGNOFF_CORES ?= 12
 
-.PHONY: backend-copy cts grt route finish eco layout signoff signoff-checks
+.PHONY: backend-copy cts grt route finish eco-parasitics eco eco-finish layout signoff signoff-checks
 
 # Copy the placed design into BACKEND_HOME
 backend-copy:
@@ -47,29 +51,41 @@ finish:
 	$(BACKEND_ORFS) do-finish
 	$(BACKEND_ORFS) do-gds
 
-# Scripted ECO on the routed design, 7_eco.odb
+# Sign-off parasitics of the routed design, one SPEF per corner
+eco-parasitics:
+	signoff run signoff/kagera_orx.toml --only parasitics -D results=$(BACKEND_RESULTS) -j $(SIGNOFF_CORES) \
+		--out $(ECO_PARASITICS_OUT)
+
+# Scripted ECO on the routed design, eco/6_1_fill.odb
+# Set ECO_SPEF_SLOW and ECO_SPEF_FAST empty to repair on the global-route estimate instead.
 eco:
 	@test -f $(ECO_INPUT) || { echo "eco: no routed database at $(ECO_INPUT)"; exit 1; }
-	KAGERA_ECO_INPUT=$(ECO_INPUT) KAGERA_ECO_SDC=$(ECO_SDC) KAGERA_ECO_OUTPUT=$(BACKEND_RESULTS)/7_eco.odb \
+	mkdir -p $(ECO_RESULTS)
+	KAGERA_ECO_INPUT=$(ECO_INPUT) KAGERA_ECO_SDC=$(ECO_SDC) KAGERA_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
 	KAGERA_ECO_SPEF_SLOW="$(ECO_SPEF_SLOW)" KAGERA_ECO_SPEF_FAST="$(ECO_SPEF_FAST)" \
-		$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+		$(BACKEND_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
-# Clean checkout to GDS in build/flow
+# Final report and GDS of the ECO, eco/6_final.odb and eco/6_final.gds
+eco-finish:
+	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_report
+	$(BACKEND_ORFS) FLOW_VARIANT=eco do-gds
+
+# Clean checkout to GDS in build/flow, ECO included
 layout: place
-	$(MAKE) cts route finish
+	$(MAKE) cts route finish eco-parasitics eco eco-finish
 
 # Full sign-off run and the project's own checks on the final database
 # Every step runs even when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_FULL_OUT ?= build/signoff/kagera_orx
-SIGNOFF_CORES ?= 12
 signoff: layout
 	$(MAKE) signoff-checks
 
 signoff-checks:
 	status=0; \
 	signoff run signoff/kagera_orx.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL_OUT) || status=1; \
-	$(MAKE) targets targets-bad TARGET_ODB=$(BACKEND_RESULTS)/6_final.odb TARGET_SPEF_DIR=$(CURDIR)/$(SIGNOFF_FULL_OUT)/parasitics || status=1; \
-	$(MAKE) scan-sim scan-sim-bad SCAN_DATABASE=$(BACKEND_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) xcheck XCHECK_NETLIST=$(BACKEND_RESULTS)/6_final.v || status=1; \
+	$(MAKE) targets targets-bad TARGET_ODB=$(ECO_RESULTS)/6_final.odb TARGET_FLOORPLAN=$(BACKEND_RESULTS)/2_floorplan.odb \
+		TARGET_SPEF_DIR=$(CURDIR)/$(SIGNOFF_FULL_OUT)/parasitics || status=1; \
+	$(MAKE) scan-sim scan-sim-bad SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(MAKE) xcheck-bad || status=1; \
 	exit $$status

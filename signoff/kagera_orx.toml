@@ -5,11 +5,13 @@ design = "design.json"
 # The flat block has about 117,000 instances, so every tool gets four times its usual time.
 patience = 4
 
+# The final database is the ECO's (make eco), a flow variant of its own.
 [vars]
-results = "build/flow/results/asap7/kagera_orx/base"
+flow = "build/flow/results/asap7/kagera_orx/base"
+results = "build/flow/results/asap7/kagera_orx/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$flow/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
