@@ -74,7 +74,7 @@ eco-finish:
 layout: place
 	$(MAKE) cts route finish eco-parasitics eco eco-finish
 
-# Full sign-off run and the project's own checks on the final database
+# Full sign-off run, which records its figures in runs/signoff.csv, and the own checks
 # Every step runs even when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_FULL_OUT ?= build/signoff/kagera_orx
 signoff: layout
@@ -82,7 +82,7 @@ signoff: layout
 
 signoff-checks:
 	status=0; \
-	signoff run signoff/kagera_orx.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL_OUT) || status=1; \
+	signoff run signoff/kagera_orx.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_FULL_OUT) || status=1; \
 	$(MAKE) targets targets-bad TARGET_ODB=$(ECO_RESULTS)/6_final.odb TARGET_FLOORPLAN=$(BACKEND_RESULTS)/2_floorplan.odb \
 		TARGET_SPEF_DIR=$(CURDIR)/$(SIGNOFF_FULL_OUT)/parasitics || status=1; \
 	$(MAKE) scan-sim scan-sim-bad SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
