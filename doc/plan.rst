@@ -251,7 +251,7 @@ The floorplan follows the data flow from south to north:
 
 The south pin order is fixed by the neighbouring TX front end's row and is kept in one file, ``flow/south_pins.txt``, which the pin script reads and the floorplan check holds. APB is on the west edge. core_clk, the resets and the test ports are on the north edge.
 
-The power grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh fed by the chip's bumps at a 50 um pitch, with M5 straps over each macro onto its M4 supply pins. Signals route on M2 to M7. The static drop limit is 3% per rail at SS, with 3 mW for each 256x128 macro and 1 mW for the Gram macro.
+The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps every 12.5 um, and an M8 and M9 mesh fed by the chip's bumps at a 50 um pitch, with M5 straps over each macro onto its M4 supply pins. The M9 pairs start 2 um inside the west core edge, so that seven pairs span the core and the last one lies within 3 um of the east edge, and M8 runs at 25 um, half the bump pitch. Signals route on M2 to M7. The static drop limit is 3% per rail at SS, with 3 mW for each 256x128 macro and 1 mW for the Gram macro.
 
 Clock trees and scheduled offsets
 ---------------------------------
@@ -265,7 +265,7 @@ Offsets are scheduled on two kinds of path, each at most 150 ps, with a value at
 
 Every scheduled sink arrives within 350 ps, so a late offset is at most 335 ps less the regular insertion, and larger offsets are taken early from taps higher in the tree. Before the tree the offsets are modeled by clock latency in a flow-only script.
 
-Clock gates are placed at the leaves. Before the tree, a gate clocked by another gate's output is merged into one gate on the port clock with the AND of both enables, and every gate is split by location into copies of at most 24 registers, each on the same enable, test enable and clock. The tree builder then sees gates and registers as sinks of one tree, and nothing is built below a gate. Because a gate adds one stage that an ungated register does not have, early leaves get a short chain of delay buffers ahead of their driver after the tree. Each SRAM is fed from one tap on the root buffer's output through its own chain of repeaters, whose length and last buffer set its offset.
+Clock gates are placed at the leaves. Before the tree, a gate clocked by another gate's output is merged into one gate on the port clock with the AND of both enables, and every gate is split by location into copies of at most 24 registers, each on the same enable, test enable and clock. The tree builder then sees gates and registers as sinks of one tree, and nothing is built below a gate. A leaf buffer that drives 13 gates or more is split in two by location, and registers more than 50 um from their clock buffer get a buffer of their own, which keeps clock slew under the 60 ps limit at TT. Because a gate adds one stage that an ungated register does not have, early leaves get a short chain of delay buffers ahead of their driver after the tree. Each SRAM is fed from one tap on the root buffer's output through its own chain of repeaters, whose length and last buffer set its offset.
 
 Placed timing called for no loop offsets. After the tree, setup closed to within 1 ps by sizing alone (run ``cts_leaf_gates``), so the schedule holds the SRAM paths only.
 
