@@ -207,17 +207,21 @@ module orx_gram_column (
   orx_prefix_adder #(
     .WIDTH (33)
   ) u_resolve_i (
-    .a   (partial_i_sum),
-    .b   (partial_i_carry),
-    .sum (sum_i)
+    .a         (partial_i_sum),
+    .b         (partial_i_carry),
+    .carry_in  (1'b0),
+    .sum       (sum_i),
+    .carry_out ()
   );
 
   orx_prefix_adder #(
     .WIDTH (33)
   ) u_resolve_q (
-    .a   (partial_q_sum),
-    .b   (partial_q_carry),
-    .sum (sum_q)
+    .a         (partial_q_sum),
+    .b         (partial_q_carry),
+    .carry_in  (1'b0),
+    .sum       (sum_q),
+    .carry_out ()
   );
 
   // Register the product
@@ -239,17 +243,21 @@ module orx_gram_column (
   orx_prefix_adder #(
     .WIDTH (40)
   ) u_accumulate_i (
-    .a   (accumulator_i),
-    .b   (40'(signed'(product_q[55:28]))),
-    .sum (total_i)
+    .a         (accumulator_i),
+    .b         (40'(signed'(product_q[55:28]))),
+    .carry_in  (1'b0),
+    .sum       (total_i),
+    .carry_out ()
   );
 
   orx_prefix_adder #(
     .WIDTH (40)
   ) u_accumulate_q (
-    .a   (accumulator_q),
-    .b   (40'(signed'(product_q[27:0]))),
-    .sum (total_q)
+    .a         (accumulator_q),
+    .b         (40'(signed'(product_q[27:0]))),
+    .carry_in  (1'b0),
+    .sum       (total_q),
+    .carry_out ()
   );
 
   always_ff @(posedge clk) begin
