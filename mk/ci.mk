@@ -2,10 +2,10 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci bench bench-mutants units early check-placed throughput
+.PHONY: ci bench bench-mutants units lint lint-bad early check-placed throughput
 
 # Run everything a landing needs
-ci: bench-mutants units xcheck xcheck-bad place check-floorplan check-placed early
+ci: lint lint-bad bench-mutants units xcheck xcheck-bad place check-floorplan check-placed early
 
 # Lock, design.json and every bench run on the RTL
 bench:
@@ -14,6 +14,13 @@ bench:
 # Bench runs, mutants and coverage together
 bench-mutants:
 	signoff run signoff/kagera_orx.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+
+# Open inputs and undriven signals, then a copy with an open carry input that must fail
+lint:
+	python3 scripts/lint_rtl.py
+
+lint-bad:
+	python3 scripts/lint_rtl.py --bad
 
 # Unit tests against the reference model
 units:
