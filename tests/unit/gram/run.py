@@ -200,6 +200,7 @@ def build(columns):
     command = [
         "verilator", "--binary", "--timing", "-j", "4",
         "-Wno-fatal", "-Wno-WIDTH", "-Wno-UNUSED",
+        "--x-initial", "unique",
         f"-GGRAM_COLUMNS={columns}",
         "--top-module", "tb_gram",
         "-Mdir", str(directory),
@@ -223,6 +224,8 @@ def simulate(binary, case, directory, seed):
         f"+port_length={len(case.ports)}",
         f"+seed={seed}",
         f"+log={log}",
+        "+verilator+rand+reset+2",
+        f"+verilator+seed+{seed + 1}",
     ]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
     if result.returncode != 0:

@@ -106,15 +106,25 @@ module tb_gram #(
   logic        read_pending = 1'b0;
   logic [6:0]  read_address = '0;
 
+  // Judge no output before the first reset edge
+  // Runs start from random register contents, so outputs are unknown until reset has acted once.
+  logic        reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (bas_valid && bas_last && !rst) begin
       last_cycle = cycle;
     end
-    if (fit_we && !port_phase) begin
+    if (fit_we && !port_phase && reset_acted) begin
       $fdisplay(log_file, "W %0d %0d %016x %0d", pass_index, fit_addr, fit_wdata, cycle - last_cycle);
     end
-    if (fit_pass_done && !port_phase) begin
+    if (fit_pass_done && !port_phase && reset_acted) begin
       $fdisplay(log_file, "D %0d %0d", pass_index, cycle - last_cycle);
       done_count <= done_count + 1;
     end
