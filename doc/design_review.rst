@@ -49,7 +49,7 @@ First review
      - A unit whose clock gate is closed during reset never sees its synchronous reset and starts from a random state.
      - medium
      - Every clock-gate wrapper's enable includes its domain's synchronized reset.
-     - ``make xcheck``, a four-state reset simulation in which every unit clock gate must pass edges during reset, and its bad input without the reset term. Gate-level simulation from random starts belongs to the full sign-off run. In run ``layout_first`` six of the twelve runs failed there on both netlists, while the rtl check proved the netlists equal to the RTL; that miss is open.
+     - ``make xcheck``, a four-state reset simulation in which every unit clock gate must pass edges during reset, and its bad input without the reset term. Gate-level simulation from random starts belongs to the full sign-off run. In run ``layout_first`` six of the twelve runs failed there on both netlists. The cause was an RTL fault that the bench from zero and the equivalence proofs could not see: the carry inputs of the Gram column's four adders were left unconnected, so synthesis dropped bit 0 of every accumulate, and the RTL from a random start failed the same six runs. The inputs are tied low now, ``make lint`` fails on an open input (and on a copy with that carry input open), and the Gram unit test starts from random register contents.
    * - 8
      - The specification's cell ceiling of 96,000 is twice the 48,000 estimate, so the size check allows 144,000 synthesized cells.
      - medium

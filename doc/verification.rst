@@ -168,7 +168,7 @@ The table gives processor seconds for the bench before and after these changes, 
 
 The sign-off run of the new bench gave 65 s in all (``the runs took 65 s in all``), against 93 s for the old bench on a less loaded machine.
 
-The rest of the gap lies in the RTL. Verilator cannot order the rows array of orx_booth_pair statically, because each compression level is computed from the one before it in the same array (its UNOPTFLAT warning). It therefore compares and copies the array of all four instances at every evaluation step, which takes about 40% of the processor time. A trial build with that array split by level ran the twelve runs in 33.5 s.
+The rest of the gap lay in the RTL. Verilator could not order the rows array of orx_booth_pair statically, because each compression level was computed from the one before it in the same array (its UNOPTFLAT warning), so it compared and copied the array of all four instances at every evaluation step. That array is now one array per level, proved equal to the old module by Yosys, and the sign-off bench gave 37.0 s for the twelve runs, against 70.5 s before the change on the same loaded machine.
 
 Model and cases
 ---------------
