@@ -49,6 +49,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# ECO
+# Clock pins over 66 ps at SS are taken as over the 60 ps TT limit (flow/eco_clocks.tcl).
+export KAGERA_ECO_CLOCK_SLEW_SS = 66
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_layers.tcl
 

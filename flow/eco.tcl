@@ -66,6 +66,9 @@ foreach bterm [$block getBTerms] {
   puts "eco: [$bterm getName] buffered"
 }
 
+# Repair clock slew and retune the SRAM chains
+source $::env(PROJECT_DIR)/flow/eco_clocks.tcl
+
 # Repair slew, then setup, then hold
 # The extracted parasitics stay in place, so the repair sees the misses that sign-off saw.
 repair_design
