@@ -83,8 +83,10 @@ signoff: layout
 signoff-checks:
 	status=0; \
 	signoff run signoff/kagera_orx.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_FULL_OUT) || status=1; \
-	$(MAKE) targets targets-bad TARGET_ODB=$(ECO_RESULTS)/6_final.odb TARGET_FLOORPLAN=$(BACKEND_RESULTS)/2_floorplan.odb \
-		TARGET_SPEF_DIR=$(CURDIR)/$(SIGNOFF_FULL_OUT)/parasitics || status=1; \
+	for target in targets targets-bad; do \
+		$(MAKE) $$target TARGET_ODB=$(ECO_RESULTS)/6_final.odb TARGET_FLOORPLAN=$(BACKEND_RESULTS)/2_floorplan.odb \
+			TARGET_SPEF_DIR=$(CURDIR)/$(SIGNOFF_FULL_OUT)/parasitics || status=1; \
+	done; \
 	$(MAKE) scan-sim scan-sim-bad SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(MAKE) xcheck-bad || status=1; \

@@ -86,7 +86,23 @@ Each run below went through the project's flow (``make synth``, ``make floorplan
      - none
      - 0 router violations; DRC and LVS checks pass
      - 16,689 um2 of cells, 51.9% of 307.3 x 192.0 um at the floorplan; SIGNOFF FAIL, 22 checks pass
+   * - `layout_eco <layout_eco.rst>`_ (one uninterrupted make signoff at 98bd262, ECO stage, new grid)
+     - GDS, ECO and full sign-off run in both modes
+     - -22.1 ps (sign-off, SS, after ECO)
+     - -0.39 ns, 40 endpoints
+     - +0.9 ps (met)
+     - none
+     - 0 router violations; DRC and LVS checks pass
+     - 16,753 um2 of cells, 51.9% of 306.9 x 191.7 um; SIGNOFF FAIL on stale pending rows, else OPEN (slack, electrical)
+   * - `eco_clock_trial <eco_clock_trial.rst>`_ (ECO scripts on the layout_first database)
+     - repair only, one reroute stopped
+     - not timed
+     -
+     -
+     -
+     - not written
+     - SRAM offsets within 11.1 ps but the Gram macro (21.1 ps)
 
-The layout picture ``kagera_orx_final.png`` shows the final database of run ``layout_first``, and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
+The layout picture ``kagera_orx_final.png`` shows the final (ECO) database of run ``layout_eco``, and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
 
 ``kagera_orx_routed.png`` is the flow's own picture of the routed layout of run ``layout_first``, written by its final report.
