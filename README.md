@@ -4,7 +4,7 @@ Kagera-ORX is the dual-band observation analyzer of a multiband base-station tra
 
 ![Routed layout](runs/kagera_orx_final.png)
 
-**Status: not signed off.** The block is implemented to a routed, DRC-clean GDS, and the first full sign-off run in both modes is recorded in `runs/layout_first.rst`. It fails in slack, electrical, clocks, structure, IR drop and gate-level simulation. Each miss is listed below and in `signoff/pending`.
+**Status: not signed off.** One uninterrupted `make signoff` from a clean checkout (run `layout_eco`, commit `98bd262`, record in `runs/layout_eco.rst`) built the GDS, ran the ECO stage, the full sign-off run in both modes and the own scripts. Gate-level simulation, IR drop (1.40%), clock slew, DRC, LVS, routing and hold pass; setup misses by 22.1 ps on 40 endpoints and 48 pins exceed the slew limit after the ECO reroute; core_clk insertion (396.1 ps) and two SRAM offsets (17.0 and 21.3 ps) miss their targets. The tables below still quote run `layout_first` where not updated; `runs/layout_eco.rst` and `signoff/pending` hold the current figures.
 
 ## Targets and results
 
@@ -56,9 +56,9 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 make ci
 ```
 
-This runs `signoff run signoff/kagera_orx.toml --only lock,design,bench,mutants,coverage`, the unit tests against the reference model, the reset X check and its bad input, synthesis and the flow through detailed placement, the floorplan and scan check with its two bad inputs, the supply and macro check with its two bad inputs, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and calls it.
+This runs the connection lint (Verilator with unconnected inputs and undriven signals as errors) and its bad input, `signoff run signoff/kagera_orx.toml --only lock,design,bench,mutants,coverage`, the unit tests against the reference model, the reset X check and its bad input, synthesis and the flow through detailed placement, the floorplan and scan check with its two bad inputs, the supply and macro check with its two bad inputs, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and calls it.
 
-`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing and GDS stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml`, and then the project's own scripts on the final database: the clock, cell and outline targets with the sign-off run's parasitics (`make targets`, and `make targets-bad` on three damaged copies), the scan shift simulation and its bad input, and the reset X check on the final netlist and on its bad input. It takes about two hours for the layout and 45 minutes for sign-off on 8 to 14 threads. `make eco` repairs slew, setup and hold on the routed database with the sign-off parasitics and reroutes the changed nets (`ECO_SPEF_SLOW`, `ECO_SPEF_FAST`).
+`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database: the clock, cell and outline targets with the sign-off run's parasitics (`make targets`, and `make targets-bad` on three damaged copies), the scan shift simulation and its bad input, and the reset X check on the final netlist and on its bad input. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), repairs slew, setup and hold on them and reroutes the changed nets (`make eco`), and writes the final database, netlist and GDS as the flow variant `eco` (`make eco-finish`), which is what sign-off reads. The whole run takes about four hours on 8 to 12 threads.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`, `make check-floorplan`, `make xcheck`, `make scan-sim` (scan shift through the eight chains, about 12 minutes), `make units`, `make bench`, `make throughput`.
 
@@ -68,13 +68,6 @@ The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/v
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure. In short:
+Every open item stands in `signoff/pending` with its figure from run `layout_eco`: setup (-22.1 ps, 40 endpoints, from the ECO's zero setup margin and large reroute), slew (48 pins) and one capacitance miss after the ECO reroute, placed size (119,098 cells against about 48,000), core_clk insertion (396.1 ps against 350 after three attempts), two SRAM offsets (u_ref_a0 17.0 ps, Gram macro 21.3 ps), `make targets-bad` not run in that run, and two mutant survivors within the bars. The gate-level failures of run `layout_first` came from an RTL fault (the Gram adders' carry inputs left open), fixed at `98bd262` and now caught by `make lint` and the Gram unit test from random starts. The bench runs take 35.6 s (run `layout_eco`).
 
-- Size. Every unit came out two to four times its planned cell count, so even two Gram columns give about 118,000 placed cells against the estimate of about 48,000. The synthesized count stays under the specification's ceiling.
-- Timing. 24 setup endpoints miss by up to 52 ps at SS and 9 hold endpoints by up to 15 ps, and 163 pins exceed the Liberty slew limit after routing. A trial of `make eco` repaired all of them on the sign-off parasitics, but its detailed route stopped on a pin without an access point (DRT-1231), so no ECO database exists yet (`runs/layout_first.rst`).
-- Clock tree. core_clk insertion is 401 ps against 350 ps, 13 clock pins exceed 60 ps of slew at TT, and two of the eleven SRAM offsets miss their schedule by 16.4 and 20.4 ps.
-- IR drop. The static drop reaches 6.1% on VSS and 5.2% on VDD at the Gram macro in the north-east corner, against 3%.
-- Gate-level simulation. Six of the twelve bench runs (refit, crossband, startup, commit, burst_reset, resets all) fail on both the synthesized and the final netlist from every start, with coefficients that differ slightly from the model. The RTL passes every run, and the sign-off run proves the final netlist equal to both the RTL and the synthesized netlist, so the cause lies in how these runs behave in a zero-delay gate-level simulation. The failing runs are those that stop and restart the stream clocks around a fit; the cause is not found yet.
-- Structure and ports. The two low APB address bits are unread because the registers are word aligned (now allowed, with the reason, in the sign-off configuration), and three scan outputs had no port buffer (the scan stitch now adds one).
-- Bench time. The twelve runs take about 63 s of processor time against the 40 s aimed at.
-- The single `make signoff` from a clean checkout was interrupted once, at detailed routing, to change the clock wiring rule, and resumed from the unchanged clock tree, so no one uninterrupted run exists yet.
+The outline for the freeze from run `layout_eco` is a core of 306.88 x 191.70 um and a die of 311.20 x 196.02 um (61,002 um2) at 51.9% starting utilization and 1.601:1.
