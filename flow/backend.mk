@@ -52,6 +52,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # ECO
 # Clock pins over 66 ps at SS are taken as over the 60 ps TT limit (flow/eco_clocks.tcl).
 export KAGERA_ECO_CLOCK_SLEW_SS = 66
+# Setup margin of the ECO's repair, for the rerouting that follows it (flow/eco.tcl).
+export KAGERA_ECO_SETUP_MARGIN = 12
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_layers.tcl

@@ -69,9 +69,35 @@ foreach bterm [$block getBTerms] {
 # Repair clock slew and retune the SRAM chains
 source $::env(PROJECT_DIR)/flow/eco_clocks.tcl
 
-# Repair slew, then setup, then hold
-# The extracted parasitics stay in place, so the repair sees the misses that sign-off saw.
-repair_design
+# Repair slew on estimated wires
+# Without estimated parasitics repair_design judges every net by the wire-load model (EST-0027),
+# which left long nets driven by small cells over the slew limit in run layout_eco (up to 939 ps
+# at SS). With the placement estimate loaded it buffers them; the extracted parasitics are then
+# read again for the nets that are unchanged, and new nets keep the estimate.
+# The test ports are held by case analysis, and the resizer leaves constant nets alone, so the
+# inverted test_mode net (an INVx1 driving 13 pins over 180 um, 939 ps at SS) stayed over the
+# limit in both modes. The holds are lifted for this repair only.
+set held_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $held_ports
+# The placement estimate reads below the extracted slew of wide nets: two nets of 66 and 103 pins,
+# at 356 and 342 ps on the extracted parasitics, were not repaired on the estimate without a
+# margin.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 $held_ports
+foreach corner {slow fast} {
+  set spef $::env(KAGERA_ECO_SPEF_[string toupper $corner])
+  if {$spef ne ""} {
+    read_spef -corner $corner $spef
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold
+# The setup margin covers the rerouting of the changed nets: with none, run layout_eco repaired
+# to +0.33 ps and sign-off read -22.1 ps on the routed result.
+set ::env(SETUP_SLACK_MARGIN) $::env(KAGERA_ECO_SETUP_MARGIN)
 repair_timing_helper -setup
 repair_timing_helper -hold
 
