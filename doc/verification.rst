@@ -48,7 +48,7 @@ Runs
      - Continuous mode on the periodic stream, two sets. Prints ``FIGURE capture_cycles`` (core cycles between the two coef_last beats, counted by the bench) and ``FIGURE gram_columns`` (from the ID register). Lags within three of the model, DONE and irq, CAPTURE_COUNT, ABORT ending continuous mode.
      - throughput, first review finding 1
    * - ``+test=refit``
-     - A streamed image with 64 words overwritten through the debug window, read back, then REFIT for band A with random coef_ready and for band B with long stalls. Beats, RESULT_LAG, RESULT_PHASE, flags and the 90 Gram words after the solve bit for bit. A debug read and write while busy end with PSLVERR and change nothing, and START while busy is ignored. A third REFIT with ALIGN 19 puts the band A peak in correlator lane 1 and the band B peak in lane 2 and is checked the same way. A fourth is aborted about 20,000 cycles into its fit: STATUS.ABORT must be set, and the Gram words must be the model's fit words for the finished passes and the previous solve's words for the rest, so no partial entry may reach the macro.
+     - A streamed image with 64 words overwritten through the debug window, read back, then REFIT for band A with random coef_ready and for band B with long stalls. Beats, RESULT_LAG, RESULT_PHASE, flags and the 90 Gram words after the solve bit for bit. A debug read and write while busy end with PSLVERR and change nothing, and START while busy is ignored. A third REFIT with ALIGN 19 puts the band A peak in correlator lane 1 and the band B peak in lane 2 and is checked the same way. Its DIAG_LOAD of 355,381,147 leaves one solver product one below a rounding tie (see Mutants). A fourth is aborted about 20,000 cycles into its fit: STATUS.ABORT must be set, and the Gram words must be the model's fit words for the finished passes and the previous solve's words for the rest, so no partial entry may reach the macro.
      - debug window, REFIT, back-pressure
    * - ``+test=ingest``
      - Live captures of the counting pattern with CAPTURE_DELAY 0 and 300. Every stored word of the first is read back. The ADC window must start between D - 0.68 ns and D + 4.07 ns after the reference window. A debug read during the capture ends with PSLVERR. ABORT in mid-capture followed at once by START gives a whole, fresh capture.
@@ -182,7 +182,7 @@ Model and cases
 Coverage
 --------
 
-The sign-off tool measures line and branch coverage of ``rtl/`` over all twelve runs together, counting every instance of a module as one. The figures below come from ``signoff run signoff/kagera_orx.toml --only lock,design,bench,mutants,coverage``, which the ``bench-mutants`` target of ``mk/ci.mk`` runs in CI. The same run caught 28 of 30 mutants and 20 of 20 in control logic.
+The sign-off tool measures line and branch coverage of ``rtl/`` over all twelve runs together, counting every instance of a module as one. The figures below come from ``signoff run signoff/kagera_orx.toml --only lock,design,bench,mutants,coverage``, which the ``bench-mutants`` target of ``mk/ci.mk`` runs in CI. The same run caught 29 of 30 mutants and 20 of 20 in control logic (see Mutants).
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +191,7 @@ The sign-off tool measures line and branch coverage of ``rtl/`` over all twelve 
      - Covered
      - Required
    * - lines
-     - 99.7% (2,821 of 2,829)
+     - 99.7% (2,824 of 2,832)
      - 90%
    * - branches
      - 98.8% (1,168 of 1,182)
@@ -242,6 +242,20 @@ Code that no input reaches is excluded in ``signoff/kagera_orx.toml``, each entr
      - the response handshake is free again well before the next request can arrive
 
 Fourteen branches stay uncovered. The saturation arms of the basis generator, the rotator, the solver's 32-bit results and diagonal loading, and the reciprocal root need a model case with full-scale references, GRAM_SHIFT 0 or DIAG_LOAD near its maximum, so that the result can be checked. The default arms of the APB bus state and the solver state, and the reset arm of BUS_DEBUG_SEND, are unreachable too but share their text with arms that are reached, so they are not excluded.
+
+Mutants
+-------
+
+The sign-off run above draws 30 mutants over all modules and 20 more in control logic and repeats the twelve runs on each. A mutant is caught when a run fails or hangs.
+
+The solver rounds each job once, because it starts both accumulators at 2^(n-1) for a normalising shift n (see Cholesky solver and coefficient output, Number formats). A start with bit 0 also set, which a mutant of the shift in the rounding term of orx_cholesky gives, changes a result only when the sum before the shift is 2^(n-1) - 1 modulo 2^n with n of 2 or more. Nearly every job shifts by about 30 bits, so a case meets that condition about once in 2^30 results, and none of the cases did. The third REFIT of ``+test=refit`` (case refit_c) is therefore loaded so that it must. ``model/gen_cases.py`` takes the smallest DIAG_LOAD for which
+
+- every loaded diagonal lies in [2^28, 2^30), so that all scale exponents and p_0 are 0 and the unscaled entry (0, k) equals Gram word (0, k), and
+- the reciprocal root R_0 of the loaded d_0 times an odd I or Q part of one Gram word (0, k), k = 1 to 11, is 2^29 - 1 modulo 2^30.
+
+For the refit image this gives 355,381,147, with the Q part of word (0, 3) (-21) and R_0 = 1,559,482,173. The mutant then moves factor entries (0, 3) and (1, 3) by one LSB and no beat, so the check of the 90 Gram words after the solve catches it. refit_c had the same fit and the same solve as refit_a before, so the loading adds a solve check without another fit.
+
+One mutant survives and changes no output. It inverts bit 4 of the value that an aligner accumulator (orx_split_accumulator, lane 2, Q) holds while enable is low. Within a pass enable is high in every cycle, because the steps of a pass come in consecutive cycles, and the first sample of the next pass loads the accumulator afresh. The peak search reads lane 2 after exactly two cycles with enable low, so the bit has been inverted twice and holds its true value. Only a gap of odd length within a pass would show the mutant, and the bank read never makes one. The sign-off tool's proof from a start of zeros does not settle this within its time limit, so it reports a survivor.
 
 Running
 -------

@@ -11,6 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from kagera import engine  # noqa: E402
+from kagera import solver  # noqa: E402
 from kagera.tables import CAPTURE_SAMPLES, REFERENCE_SAMPLES  # noqa: E402
 
 ADC_RATE = 1474.56e6
@@ -200,6 +201,37 @@ def settings(target=0, nominal=16, track=0x184, gram_shift=4, diag_load=0, nco_a
                            diag_load)
 
 
+def tie_loading(words):
+    """Smallest DIAG_LOAD that leaves one stored factor entry of row 0 one below a rounding tie.
+
+    With d_0 and d_k in [2^28, 2^30) the scale exponents and p_0 are 0, so the unscaled
+    entry (0, k) is Gram word (0, k) itself and the scaled entry is a R_0 rounded at 2^30.
+    R_0 follows from d_0 alone, so the loading is solved for a R_0 = 2^29 - 1 modulo 2^30.
+    """
+    step = 1 << 30
+    half = 1 << 29
+    first = solver.split(words[0])[0]
+    found = []
+    for k in range(1, solver.SIZE):
+        diagonal = solver.split(words[solver.upper_word(k, k)])[0]
+        for a in solver.split(words[solver.upper_word(0, k)]):
+            if a % 2 == 0:
+                continue
+            root = (half - 1) * pow(a, -1, step) % step + step
+            guess = int((2.0 ** 45 / root) ** 2)
+            for d_0 in range(guess - 8, guess + 9):
+                load = d_0 - first
+                if load < 0 or load >= 1 << 31:
+                    continue
+                if solver.scale_exponent(d_0) != 0 or solver.scale_exponent(diagonal + load) != 0:
+                    continue
+                if solver.reciprocal_root(d_0 << 30) == (root, 0):
+                    found.append(load)
+    if not found:
+        raise RuntimeError("no loading puts a row 0 entry one below a rounding tie")
+    return min(found)
+
+
 def periodic_streams(scenario):
     """One period of both streams for the free-running workload."""
     adc_words = []
@@ -232,24 +264,6 @@ def main():
         "startup": Scenario(14, phase_a=70.0, phase_b=-30.0, drift_hz=(15e3, 0.0), startup=True),
         "edge": Scenario(15, phase_a=0.0, phase_b=20.0, lag_a=30.8, lag_b=12.0),
     }
-    cases = [
-        ("refit_a", "refit_patched", settings(target=0)),
-        ("refit_b", "refit_patched", settings(target=1, track=0x173, gram_shift=5, diag_load=1000)),
-        ("refit_c", "refit_patched", settings(target=0, nominal=19)),
-        ("crossband45", "crossband45", settings(target=0)),
-        ("crossband90", "crossband90", settings(target=0)),
-        ("startup", "startup", settings(target=0, diag_load=64)),
-        ("edge", "edge", settings(target=0)),
-        ("solvefail", "zero", settings(target=0, diag_load=0)),
-        ("commit_x", "crossband45", settings(target=0, diag_load=200)),
-        ("commit_y", "crossband90", settings(target=1, track=0x195, gram_shift=3, diag_load=5000)),
-        ("race_0", "crossband45", settings(target=0, nco_a=0x3FFF_FFFF, track=0x184, gram_shift=4, diag_load=100)),
-        ("race_1", "crossband45", settings(target=1, nco_a=0x4000_0000, track=0x173, gram_shift=5, diag_load=300)),
-    ]
-
-    # Cases whose Gram words before the solve are kept too, for the aborted fit
-    fit_cases = {"refit_c"}
-
     images = {}
     for name, scenario in scenarios.items():
         print("generating image %s" % name, flush=True)
@@ -267,6 +281,29 @@ def main():
     for index, word in patch:
         images["refit_patched"][index] = word
     write_image(os.path.join(arguments.out, "zero.mem"), images["zero"])
+
+    # Load refit_c so that a factor entry of row 0 lands one below a rounding tie
+    refit_c = settings(target=0, nominal=19)
+    fit = engine.run(images["refit_patched"], refit_c, arguments.columns)
+    refit_c = refit_c._replace(diag_load=tie_loading(fit.gram_words))
+
+    cases = [
+        ("refit_a", "refit_patched", settings(target=0)),
+        ("refit_b", "refit_patched", settings(target=1, track=0x173, gram_shift=5, diag_load=1000)),
+        ("refit_c", "refit_patched", refit_c),
+        ("crossband45", "crossband45", settings(target=0)),
+        ("crossband90", "crossband90", settings(target=0)),
+        ("startup", "startup", settings(target=0, diag_load=64)),
+        ("edge", "edge", settings(target=0)),
+        ("solvefail", "zero", settings(target=0, diag_load=0)),
+        ("commit_x", "crossband45", settings(target=0, diag_load=200)),
+        ("commit_y", "crossband90", settings(target=1, track=0x195, gram_shift=3, diag_load=5000)),
+        ("race_0", "crossband45", settings(target=0, nco_a=0x3FFF_FFFF, track=0x184, gram_shift=4, diag_load=100)),
+        ("race_1", "crossband45", settings(target=1, nco_a=0x4000_0000, track=0x173, gram_shift=5, diag_load=300)),
+    ]
+
+    # Cases whose Gram words before the solve are kept too, for the aborted fit
+    fit_cases = {"refit_c"}
 
     for name, image_name, case_settings in cases:
         result = engine.run(images[image_name], case_settings, arguments.columns)

@@ -64,7 +64,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
 
 ## Verification
 
-The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/verification.rst`) was written from the specification and checks the engine's results bit for bit against the reference model. All twelve runs pass on the RTL, coverage reaches 99.7% of lines and 98.8% of branches, and the sign-off mutant check passes its bars (28 of 30 and 20 of 20 caught). Six runs fail at gate level (see Open items). Each engine unit also has a unit test against its model under `tests/unit/`. The reset X check (`make xcheck`) and the scan shift simulation through all eight chains (`make scan-sim`) pass on the final database of run `layout_first`, and each fails on its bad input. The clock, cell and outline target check (`make targets`) fails on its three damaged copies as it must.
+The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/verification.rst`) was written from the specification and checks the engine's results bit for bit against the reference model. All twelve runs pass on the RTL, coverage reaches 99.7% of lines and 98.8% of branches, and the sign-off mutant check passes its bars (29 of 30 and 20 of 20 caught, the survivor changing no output). Six runs fail at gate level (see Open items). Each engine unit also has a unit test against its model under `tests/unit/`. The reset X check (`make xcheck`) and the scan shift simulation through all eight chains (`make scan-sim`) pass on the final database of run `layout_first`, and each fails on its bad input. The clock, cell and outline target check (`make targets`) fails on its three damaged copies as it must.
 
 ## Open items
 
