@@ -88,7 +88,7 @@ The script accepts an OpenROAD database, from which ``openroad`` writes the Veri
 
 The simulation holds test_mode and scan_en at 1, releases every reset and drives all four clocks with the same 100 MHz waveform. It shifts for the length of the longest chain plus 64 cycles. A chain passes when every bit that leaves it matches the bit driven into scan_in exactly its traced length earlier, with the expected inversion. The script also reports the delay at which the output matches, which shows the real length of a chain that fails.
 
-The kit's cell models have no delays. Behind a built clock tree the leaves sit at different depths of zero-delay buffers, so a later leaf would sample its neighbour's new value and a chain would seem to skip a stage that timing does not skip. The script therefore simulates a copy of the sequential models in which every register output has 10 ps of delay. On the final database of run ``layout_first`` all eight chains pass (698 s).
+The kit's cell models have no delays. Behind a built clock tree the leaves sit at different depths of zero-delay buffers, so a later leaf would sample its neighbour's new value and a chain would seem to skip a stage that timing does not skip. The script therefore simulates a copy of the sequential models in which every register output has 10 ps of delay. On the final database of run ``layout_margin`` all eight chains pass (799 s).
 
 The simulation of the placed design takes about 12 minutes, nearly all of it in vvp.
 

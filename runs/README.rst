@@ -102,7 +102,15 @@ Each run below went through the project's flow (``make synth``, ``make floorplan
      -
      - not written
      - SRAM offsets within 11.1 ps but the Gram macro (21.1 ps)
+   * - `layout_margin <layout_margin.rst>`_ (one uninterrupted make signoff at 35fcea3, ECO with estimated slew repair and setup margin)
+     - GDS, ECO and full sign-off run in both modes
+     - -20.5 ps (sign-off, SS, after ECO)
+     - -0.04 ns, 6 endpoints
+     - -2.5 ps, 1 endpoint (FF)
+     - none
+     - 1,116 router markers after the ECO's full reroute; sign-off DRC (128 of 640 windows), routing and LVS pass
+     - 16,764 um2 of cells, 51.9% of 306.9 x 191.7 um; SIGNOFF OPEN (slack, electrical), no failed check
 
-The layout picture ``kagera_orx_final.png`` shows the final (ECO) database of run ``layout_eco``, and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
+The layout picture ``kagera_orx_final.png`` shows the final (ECO) database of run ``layout_margin``, and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
 
 ``kagera_orx_routed.png`` is the flow's own picture of the routed layout of run ``layout_first``, written by its final report.
