@@ -56,6 +56,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export KAGERA_ECO_CLOCK_SLEW_SS = 66
 # Setup margin of the ECO's repair, for the rerouting that follows it (flow/eco.tcl).
 export KAGERA_ECO_SETUP_MARGIN = 12
+# Hold margin of the ECO's repair on the sign-off parasitics (flow/eco.tcl).
+export KAGERA_ECO_HOLD_MARGIN = 6
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_layers.tcl

@@ -111,6 +111,12 @@ report_worst_slack -min
 set ::env(SETUP_SLACK_MARGIN) $::env(KAGERA_ECO_SETUP_MARGIN)
 repair_timing -setup -setup_margin $::env(KAGERA_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
+# Hold is repaired to its own margin. The routed base database of run closure_margins met hold at
+# every corner on its sign-off parasitics (worst +1.7 ps at FF), and a repair to the base flow's
+# 12 ps inserted about 430 buffers, whose legalization and reroute freed 19,547 nets. The ECO's
+# margin covers the 4 to 6 ps by which hold inside a block reads worse in flat timing at the top
+# (the sign-off tool's closing guide, ASAP7 at size).
+set ::env(HOLD_SLACK_MARGIN) $::env(KAGERA_ECO_HOLD_MARGIN)
 repair_timing_helper -hold
 
 # Legalize the new and resized cells
