@@ -107,7 +107,7 @@ The simulation of the placed design takes about 12 minutes, nearly all of it in 
 Clock, cell and outline targets
 -------------------------------
 
-``scripts/check_targets.py`` measures the targets that the sign-off command does not: skew and insertion delay per clock domain, the scheduled SRAM clock offsets, the hold-buffer area, the SLVT share and the outline. It runs in ``openroad -python`` on a database with a built clock tree, normally the routed ``6_final.odb``. Each corner is timed in an OpenROAD session of its own, because corners loaded into one session mix their delays. A session reads the ASAP7 NLDM views of the corner (AO, INVBUF, OA, SIMPLE and SEQ in LVT, RVT and SLVT) and the typical-only views of both SRAM macros, then the database and ``constraints/kagera_orx.func.sdc``, with every clock propagated. With ``--spef-dir`` it reads ``SS.spef`` or ``FF.spef`` from the sign-off run's parasitics folder (``build/signoff/kagera_orx/parasitics``) and prints how many drivers the file leaves unannotated. Without it the parasitics are estimated from placement, clock wires on M5, and the script says that its clock figures are estimates.
+``scripts/check_targets.py`` measures the targets that the sign-off command does not: skew and insertion delay per clock domain, the scheduled SRAM clock offsets, the hold-buffer area, the SLVT share and the outline. It runs in ``openroad -python`` on a database with a built clock tree, normally the routed ``6_final.odb``. Each corner is timed in an OpenROAD session of its own, because corners loaded into one session mix their delays. The limits are judged at SS and FF as the table below gives them. TT is timed as well and its clock figures are printed for the Clocks section of :doc:`integration`, but nothing is judged at TT, because the specification sets no limit there. A session reads the ASAP7 NLDM views of the corner (AO, INVBUF, OA, SIMPLE and SEQ in LVT, RVT and SLVT) and the typical-only views of both SRAM macros, then the database and ``constraints/kagera_orx.func.sdc``, with every clock propagated. With ``--spef-dir`` it reads ``SS.spef``, ``TT.spef`` or ``FF.spef`` from the sign-off run's parasitics folder (``build/signoff/kagera_orx/parasitics``) and prints how many drivers the file leaves unannotated. A missing file fails the run before any session starts. Without ``--spef-dir`` the parasitics are estimated from placement, clock wires on M5, and the script says that its clock figures are estimates.
 
 An arrival is the latency of the register's active edge from the clock port, midway between the early and the late path, as the sign-off command measures it at the port registers. Registers behind a clock gate count in the domain of the gate's clock. The SEQ views of the ICG cells give the gate's falling arc a condition that, with the enable held, disables its default arc as well, so the session reads copies without that condition, as the sign-off timing run does.
 
@@ -118,10 +118,10 @@ An arrival is the latency of the register's active edge from the clock port, mid
      - Measured over
      - Limit
    * - skew, per domain
-     - register clock pins, SRAM macros left out, at SS and FF
+     - register clock pins, SRAM macros left out, at SS and FF (TT is printed)
      - 80 ps
    * - insertion delay, per domain
-     - register clock pins and SRAM macros, at SS (FF is printed)
+     - register clock pins and SRAM macros, at SS (TT and FF are printed)
      - 350 ps
    * - SRAM offset
      - macro clk pin arrival less the mean core_clk register arrival, at SS and FF
@@ -147,7 +147,7 @@ Each check is printed with ``ok`` or ``FAIL`` as it is judged, and the run ends 
 
    FAIL  u_gram_store.u_gram.u_macro/clk: offset -68.8 ps at SS and -63.4 ps at FF, 18.4 ps from schedule (limits 150 ps, 15 ps)
 
-A domain in which some clock net still drives more than 64 sinks has no tree yet, so its skew and insertion fail with ``no clock tree`` and the offsets are not judged. That is the expected result on ``3_place.odb``. A register clock pin without an arrival, a macro without a schedule or a corner session that does not finish fails the run as well.
+A domain in which some clock net still drives more than 64 sinks has no tree yet, so its skew and insertion fail with ``no clock tree`` and the offsets are not judged. That is the expected result on ``3_place.odb``. A register clock pin without an arrival, a domain without registers timed at TT, a macro without a schedule or a corner session that does not finish fails the run as well.
 
 .. code-block:: sh
 
@@ -156,7 +156,7 @@ A domain in which some clock net still drives more than 64 sinks has no tree yet
    make targets TARGET_ODB=build/backend/results/asap7/kagera_orx/base/4_cts.odb
    make targets-bad
 
-``make targets-bad`` runs the check three times on a damaged copy of the design, which is written to ``build/targets/`` for both sessions to read. Each run succeeds only if the check fails for the reason that the damage must cause.
+``make targets-bad`` runs the check three times on a damaged copy of the design, which is written to ``build/targets/`` for every session to read. Each run succeeds only if the check fails for the reason that the damage must cause. A damaged copy that could not be timed, for example because a parasitics file is missing, fails the run as well.
 
 .. list-table::
    :header-rows: 1
@@ -174,9 +174,9 @@ A domain in which some clock net still drives more than 64 sinks has no tree yet
      - the clk pin of one macro moved onto a new BUFx6f fed from a core_clk tree net at most three buffers below the port (the pair with the earliest estimated arrival)
      - the offset of that macro
 
-A whole run takes about 40 s on the clock tree database, because both sessions run at once with two threads each. The logs and the Tcl script of each session are kept in the work folder (``--work``, by default ``build/targets``).
+The three sessions run at once with two threads each (``--threads``). The logs and the Tcl script of each session are kept in the work folder (``--work``, by default ``build/targets``).
 
 Scheduled-offset table
 ----------------------
 
-``scripts/offset_table.py`` (``make offsets-table RUN_NAME=...``) writes :doc:`offsets` from the same corner sessions: one row for each scheduled macro and one for each register group, with the path that the offset serves and its SS slack, the schedule, the achieved arrival, offset and error at SS and FF, and the hold buffers in the logic around the sink. A register group is also judged register by register. The verdict is the offset check above, so the command exits non-zero when an offset misses, after the table is written. ``make offsets-table-bad``, which ``make targets-bad`` runs too, moves one macro onto an early tap as the offset case does, and must fail. On the routed base database of run ``closure_margins`` the table met 10 of its 12 rows and its damaged copy failed as it must.
+``scripts/offset_table.py`` (``make offsets-table RUN_NAME=...``) writes :doc:`offsets` from the same SS and FF sessions: one row for each scheduled macro and one for each register group, with the path that the offset serves and its SS slack, the schedule, the achieved arrival, offset and error at SS and FF, and the hold buffers in the logic around the sink. A register group is also judged register by register. The verdict is the offset check above, so the command exits non-zero when an offset misses, after the table is written. ``make offsets-table-bad``, which ``make targets-bad`` runs too, moves one macro onto an early tap as the offset case does, and must fail. On the routed base database of run ``closure_margins`` the table met 10 of its 12 rows and its damaged copy failed as it must.

@@ -20,6 +20,8 @@ OFFSETS = os.path.join(ROOT, "flow", "offsets.csv")
 
 CLOCKS = ["core_clk", "adc_clk", "tx_clk", "pclk"]
 CORNERS = ["SS", "FF"]
+# TT is timed and printed for the integration notes, and no limit is judged there.
+TIMED_CORNERS = ["SS", "TT", "FF"]
 SKEW_LIMIT = 80.0
 INSERTION_LIMIT = 350.0
 OFFSET_LIMIT = 150.0
@@ -532,11 +534,20 @@ def check_trees(networks, results, scheduled, verdict):
         if figures is None or not built[clock]:
             verdict.check(False, f"insertion {clock} SS", f"{clock} SS: insertion not measured", measured=False)
             continue
-        fast = domain_figures(results["FF"], clock, scheduled)
-        fast_text = f", FF {fast['insertion']:.1f} ps" if fast else ""
+        others = ""
+        for corner in ("TT", "FF"):
+            other = domain_figures(results[corner], clock, scheduled)
+            others += f", {corner} {other['insertion']:.1f} ps" if other else ""
         verdict.check(figures["insertion"] <= INSERTION_LIMIT, f"insertion {clock} SS",
                       f"{clock} SS: insertion {figures['insertion']:.1f} ps at {figures['latest']} "
-                      f"(limit {INSERTION_LIMIT:.0f}){fast_text}")
+                      f"(limit {INSERTION_LIMIT:.0f}){others}")
+
+    # Require figures at the reported corners
+    for corner in [corner for corner in TIMED_CORNERS if corner not in CORNERS]:
+        for clock in CLOCKS:
+            if domain_figures(results[corner], clock, scheduled) is None:
+                verdict.check(False, f"report {clock} {corner}",
+                              f"{clock} {corner}: no register sink has an arrival, so nothing is reported", measured=False)
     return built
 
 
@@ -621,19 +632,19 @@ def open_design(arguments, work):
     return block, database, target
 
 
-def time_corners(database, macros, arguments, work, verdict, extra=None):
+def time_corners(database, macros, arguments, work, verdict, extra=None, corners=CORNERS):
     # Time each corner in its own session
     # Corners loaded into one session mix their delays, so each gets an openroad of its own.
-    print(f"timing at {' and '.join(CORNERS)}, scripts and logs in {work}", flush=True)
+    print(f"timing at {', '.join(corners[:-1])} and {corners[-1]}, scripts and logs in {work}", flush=True)
     sessions = {}
     missing = []
     if arguments.spef_dir:
-        for corner in CORNERS:
+        for corner in corners:
             spef = os.path.join(os.path.abspath(arguments.spef_dir), f"{corner}.spef")
             if not os.path.exists(spef):
                 missing.append(spef)
                 verdict.check(False, "parasitics", f"no parasitics file {spef}", measured=False)
-    for corner in [] if missing else CORNERS:
+    for corner in [] if missing else corners:
         result = os.path.join(work, f"{corner}.txt")
         if os.path.exists(result):
             os.remove(result)
@@ -641,7 +652,7 @@ def time_corners(database, macros, arguments, work, verdict, extra=None):
         sessions[corner] = launch(corner, script, arguments, work) + (result,)
 
     # Collect the corners
-    results = {corner: None for corner in CORNERS}
+    results = {corner: None for corner in corners}
     for corner, (process, thread, result) in sessions.items():
         process.wait()
         thread.join()
@@ -659,6 +670,10 @@ def time_corners(database, macros, arguments, work, verdict, extra=None):
 def report_verdict(arguments, verdict, target, name):
     if arguments.expect_fail:
         wanted = EXPECTED[arguments.expect_fail](target)
+        unmeasured = [text for key, text, measured in verdict.failures if key in ("parasitics", "timing")]
+        if unmeasured:
+            print(f"FAIL  the {arguments.expect_fail} case was not timed ({unmeasured[0]})")
+            return 1
         missed = [key for key, text in wanted
                   if not any(failed == key and measured and text in found for failed, found, measured in verdict.failures)]
         if not missed:
@@ -694,12 +709,14 @@ def run_checks(arguments):
     macros, detached = design_macros(block)
 
     # Judge the trees and offsets
-    results = time_corners(database, macros, arguments, work, verdict)
+    results = time_corners(database, macros, arguments, work, verdict, corners=TIMED_CORNERS)
     if None not in results.values():
         rows = read_offsets()
         scheduled = scheduled_sinks(rows, macros, results)
-        for corner in CORNERS:
+        for corner in TIMED_CORNERS:
             report_corner(corner, results[corner], scheduled)
+            if corner not in CORNERS:
+                print(f"{corner}  reported only, no skew or insertion limit is judged at {corner}", flush=True)
         for corner in CORNERS:
             for cell, pins in results[corner]["untimed"].items():
                 if not cell.startswith("ICG"):
@@ -712,7 +729,7 @@ def run_checks(arguments):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
-    parser.add_argument("--spef-dir", help="folder of the sign-off run's SS.spef and FF.spef")
+    parser.add_argument("--spef-dir", help="folder of the sign-off run's SS.spef, TT.spef and FF.spef")
     parser.add_argument("--floorplan", help="floorplan database for the starting utilization")
     parser.add_argument("--expect-fail", choices=sorted(DAMAGE))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "targets"))
