@@ -221,7 +221,8 @@ puts "eco: [dict size $touched] nets of [dict size $freed_cells] cells rerouted"
 # Close the incremental global route and save for the detailed route
 # The detailed route runs in a process of its own (flow/eco_route.tcl), on this database. In run
 # closure_eco6 the incremental route of 4,928 freed nets ended with local overflow (GRT-0116), so
-# the overflow is reported and left to the detailed route, whose stage fails on any marker.
+# the overflow is left to the detailed route, whose stage fails on any marker. In incremental mode
+# the router writes no region report, only its warning.
 set congestion_file [file rootname $::env(KAGERA_ECO_PLACED)]_congestion.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
 if {[file exists $congestion_file]} {
@@ -229,6 +230,8 @@ if {[file exists $congestion_file]} {
   set regions [regexp -all -line {^violation type} [read $report]]
   close $report
   puts "eco: $regions congested regions after the incremental global route ($congestion_file)"
+} else {
+  puts "eco: no congestion report from the incremental global route, which warns with GRT-0115 on overflow"
 }
 set list_file [open [file rootname $::env(KAGERA_ECO_PLACED)]_changed.txt w]
 foreach inst $changed {
