@@ -138,3 +138,5 @@ These findings came from the first full sign-off run (run ``layout_margin``) aga
      - high
      - The flow's wire RC is correlated per layer with the sign-off extraction, and the repair at the clock tree and global route keeps setup, hold and slew margins for the remaining difference.
      - The correlation record in ``runs/`` and the routed base database's sign-off slack.
+
+No architecture change has been adopted during closure. The core_clk trunk of run ``cts_trunk`` stays switched off (``KAGERA_CLOCK_TRUNK = 0``) and no pipeline stage was added, so the plan has had no further review. Adopting either one first needs a review of the requirements and the plan by a reviewer new to the design, with its cases added to this table.

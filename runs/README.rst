@@ -128,13 +128,29 @@ Each run below went through the project's flow (``make synth``, ``make floorplan
      - group at -31.5 ps SS / -38.4 ps FF, correlator paths +8.5 ps
    * - `closure_margins <closure_margins.rst>`_ (base flow with repair margins at f970dca; ECO at 33048d8)
      - GDS of the base flow, ECO; sign-off slack and electrical on the base database
-     - -21.3 ps (sign-off, SS, routed base database)
-     - -0.26 ns, 29 endpoints
-     - +1.7 ps (met, FF)
+     - -21.3 ps (sign-off, SS, routed base database); +4.5 ps on the ECO database
+     - -0.26 ns, 29 endpoints; none after the ECO
+     - +1.7 ps (met, FF); +8.5 ps after the ECO
      - none
-     - base route 0 markers; ECO reroute stopped twice on DRT-1231, not finished
-     - 52.0% of 306.9 x 191.7 um at the floorplan; slew and capacitance met at every corner on the base database
+     - base route 0 markers; ECO reroute stopped twice on DRT-1231 and reached 0 markers on its third attempt; sign-off DRC, routing and LVS pass on the ECO database
+     - 52.0% of 306.9 x 191.7 um at the floorplan; every sign-off check of the ECO database passes except the two pending rows with nothing under them and the unrecorded figures
+   * - `closure_eco6 <closure_eco6.rst>`_ (make signoff at 5e3df56, ECO hold margin 6 ps; ECO again at d998781)
+     - ECO database; sign-off parasitics, electrical and slack only
+     - -45.8 ps on the routed base database; -50.1 ps on the ECO database (sign-off, SS, coef_ready port path)
+     - -1.07 ns, 36 endpoints (ECO database)
+     - +5.0 ps (met) on the ECO database
+     - none in the base flow; the ECO's incremental global route overflowed (GRT-0116)
+     - base route 0 markers in 59 min; ECO reroute of 4,928 nets 0 markers on its first attempt in 29 min, after one stop on GRT-0116
+     - global route 102.7 min, 76.5 of them in hold repair; 73 slew pins over at SS on the coef_ready enable net of the ECO database
+   * - `clock_rc <clock_rc.rst>`_ (clock estimate weighted by the routed clock layers, copy of the placed design of closure_eco6)
+     - global route
+     - -12.9 ps (estimate, after repair)
+     - -19.8 ps
+     - +12.0 ps (estimate)
+     - none
+     - not routed
+     - global route 39.6 min at 4 threads; FF offsets 20 ps off at the clock tree; not adopted
 
-The layout picture ``kagera_orx_final.png`` shows the final (ECO) database of run ``layout_margin``, and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
+The layout picture ``kagera_orx_final.png`` shows the final (ECO) database of run ``closure_eco6`` (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
 
 ``kagera_orx_routed.png`` is the flow's own picture of the routed layout of run ``layout_first``, written by its final report.

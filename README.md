@@ -4,7 +4,7 @@ Kagera-ORX is the dual-band observation analyzer of a multiband base-station tra
 
 ![Routed layout](runs/kagera_orx_final.png)
 
-**Status: not signed off.** The last complete `make signoff` from a clean checkout is run `layout_margin` (commit `35fcea3`, record in `runs/layout_margin.rst`): SIGNOFF OPEN with no failed check, setup -20.5 ps on 6 endpoints, hold -2.5 ps on one, 60 slew pins and 1,116 ECO router markers. Run `closure_margins` (record in `runs/closure_margins.rst`) then rebuilt the block with the closure changes of the base flow. On its routed base database, before any ECO, sign-off's slack and electrical checks pass every hold check (worst +1.7 ps at FF) and every slew and capacitance limit at SS, TT and FF in both modes (worst slew 319.4 ps against 320), and setup misses by 21.3 ps at SS on 29 endpoints, all on the coef_ready port path. Its ECO repaired setup to +12.4 ps and hold with its margins on the sign-off parasitics, but the incremental reroute of the ECO stopped twice on a pin without access point (DRT-1231) in the router's third pass, so no ECO database of that run was finished or signed off. A full sign-off run of the closure changes has not been made yet. `signoff/pending` holds every open item with its figure.
+**Status: not signed off.** No `make signoff` from a clean checkout has yet reached SIGNOFF PASS. The last complete one is run `layout_margin` (commit `35fcea3`): SIGNOFF OPEN with no failed check. The ECO database of run `closure_margins` (base flow at `f970dca`, ECO at `33048d8`, reroute finished on its third attempt) then passed every check of a full sign-off run except two pending rows with nothing left under them and the unrecorded figures: setup +4.5 ps at SS, hold +8.5 ps, slew, capacitance, DRC, routing and LVS met (record in `runs/closure_margins.rst`). That database was built in stages across commits, so it is not a release. Run `closure_eco6`, the attempt at one uninterrupted `make signoff` of the closure changes, stopped in the ECO stage on a global-route overflow. With that fixed, its ECO rerouted 4,928 nets to 0 markers in one attempt of 29 minutes, but sign-off's slack and electrical checks on its ECO database read setup -50.1 ps and 73 slew pins over the limit, all on the coef_ready port path and its 109-pin enable net, and the full sign-off run was not reached (record in `runs/closure_eco6.rst`). `signoff/pending` holds every open item with its figure.
 
 ## Targets and results
 
@@ -12,18 +12,18 @@ Figures come from the run named beside them (records in `runs/`). The macros hav
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 3% uncertainty | met | `layout_margin` (full sign-off): setup -20.5 ps on 6 of 30,877 endpoints, hold -2.5 ps on one scan input at FF. `closure_margins`, routed base database before the ECO (sign-off slack check): setup -21.3 ps on 29 endpoints (coef_ready to u_coef_out), hold met in both modes at SS, TT and FF (worst +1.7 ps) | `layout_margin`, `closure_margins` |
+| core_clk at SS, 5% OCV, 3% uncertainty | met | `closure_margins`, ECO database (full sign-off run, not recorded): setup +4.5 ps at SS, hold +8.5 ps, met in both modes at SS, TT and FF. `layout_margin` (last recorded full sign-off): setup -20.5 ps on 6 endpoints, hold -2.5 ps on one. `closure_eco6`, routed base database on sign-off parasitics: setup -45.8 ps (coef_ready port path), repaired to +12.3 ps by the ECO before its reroute | `closure_margins`, `layout_margin`, `closure_eco6` |
 | adc_clk, tx_clk, pclk | met | met at every corner | `layout_margin`, `closure_margins` |
 | core_clk skew outside scheduled sinks | 80 ps | 65.2 ps at SS, 69.4 ps at FF (sign-off parasitics); 55.5 ps at SS and 67.6 ps at FF on the routed base database of `closure_margins` (ECO report, sign-off parasitics) | `layout_margin` (`make targets`), `closure_margins` |
 | adc_clk, tx_clk, pclk skew | 80 ps | 48.2, 54.0, 59.6 ps at SS | `layout_margin` (`make targets`) |
-| Insertion delay | 350 ps | core_clk 391.0 ps at SS (miss), 282.4 ps at FF; others at most 223.8 ps. A trunk with SLVT buffers reached 342.5 ps at the clock-tree stage (`cts_trunk`, not adopted: the SRAM taps fail with it) | `layout_margin` (`make targets`), `cts_trunk` |
-| Scheduled offsets (SRAM -80 ps SS / -58 ps FF, correlator reference -40 / -29 ps) | within 15 ps | 8 of 11 at the old -45 ps FF schedule; 10 of 11 within 11.0 ps on the routed base database of `closure_margins` after the ECO's retune, the Gram macro 36.4 ps off after a retune that read stale arrivals (fixed since) | `layout_margin`, `closure_margins` |
+| Insertion delay | 350 ps | core_clk 399.7 ps at SS (miss), 321.9 ps at TT, 283.8 ps at FF; adc_clk, tx_clk and pclk at most 218.5 ps at SS (ECO database of `closure_margins`, sign-off parasitics). A trunk with SLVT buffers reached 342.5 ps at the clock-tree stage (`cts_trunk`, not adopted: the SRAM taps fail with it) | `closure_margins` (`make targets`), `cts_trunk` |
+| Scheduled offsets (SRAM -80 ps SS / -58 ps FF, correlator reference -40 / -29 ps) | within 15 ps | `closure_margins`: 10 of 11 SRAM offsets within 11.0 ps after the ECO retune, the Gram macro 36.5 ps off after a retune that read stale arrivals (fixed since). `closure_eco6`: all within 12.5 ps at the clock tree; after the ECO retune on sign-off parasitics nine macros within 7.3 ps and the Gram macro and correlator group 20.9 and 18.6 ps off | `closure_margins`, `closure_eco6` |
 | Hold-buffer area | under 10% of cell area | 2.86% (6,472 buffers); 3.87% (8,969) after the tree in `closure_margins` with the 12 ps hold margin | `layout_margin` (`make targets`), `closure_margins` |
 | SLVT share | at most 32% of cells | 4.2% (5,004 cells); 4.0% after the tree in `closure_margins` | `layout_margin` (`make targets`), `closure_margins` |
 | Outline | 1.6:1 at 52% starting utilization, die 60,950 to 61,050 um2 | core 306.88 x 191.70 um (1.601), die 311.20 x 196.02 um (61,002 um2), 52.0% at the floorplan, fixed in the floorplan script | `closure_margins` |
-| Slew, capacitance, fanout | Liberty limits | `layout_margin`: 60 pins over the slew limit at SS after the ECO's full reroute. `closure_margins`, routed base database: none over at any corner in either mode (worst 319.4 ps at FF, 310.4 ps at SS) | `layout_margin`, `closure_margins` |
-| Routing | no signal above M7, DRC clean | `layout_margin`: sign-off routing, DRC (128 of 640 windows) and LVS pass, ECO router 1,116 markers. `closure_margins`: base detailed route 0 markers (the stage now fails on any); ECO reroute stopped twice on DRT-1231, not finished | `layout_margin`, `closure_margins` |
-| Static IR drop | 3% | 1.41% on VDD, 1.35% on VSS | `layout_margin` |
+| Slew, capacitance, fanout | Liberty limits | none over at any corner in either mode on the ECO database of `closure_margins` (worst slew 313.7 ps at FF); fanout is limited by neither Liberty nor the constraints | `closure_margins` |
+| Routing | no signal above M7, DRC clean | ECO database of `closure_margins`: sign-off routing, DRC (0 judged markers, 128 of 640 windows) and LVS pass; its ECO reroute reached 0 router markers on the third attempt after two stops on DRT-1231. Base detailed route of `closure_eco6`: 0 markers | `closure_margins`, `closure_eco6` |
+| Static IR drop | 3% | 1.38% on VDD, 1.33% on VSS | `closure_margins` (ECO database) |
 | Placed instances | about 48,000 | 119,175 (16,764 um2) standard cells and 11 macros; the plan's size table gives each unit's cause | `layout_margin` |
 | Synthesized cells | at most 144,000 (1.5 x 96,000) | 113,627 | `layout_margin`, `closure_margins` |
 | GRAM_COLUMNS | 2 to 6, nearest 48,000 placed | 2 | `runs/place_gram4.rst` |
@@ -63,7 +63,7 @@ Three checks read a global placement differently from a legal one. The keep-out 
 
 A fresh clone of commit `eaeb5b0` passed `.ci/run` in 23.8 minutes with `FLOW_CORES=4 BENCH_CORES=4`, on this machine while other flows ran (load average 11 to 15 on 15 cores), so the time is an upper bound. The flow branch was the longer one, and global placement alone took 13.6 minutes of it. The resizer and detailed placement that CI now leaves out took 2.4 minutes at 4 threads on the same global placement, so most of the gain over the serial CI through detailed placement (about 40 minutes in run `place_gram2_timing`) comes from the two branches.
 
-`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run after it with its parasitics (`make targets`, and `make targets-bad` on its damaged copies, which now include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), retunes the scheduled clock chains, repairs slew on the placement estimate and setup (sizing only, 12 ps margin) and hold on those parasitics with the constraints read again, legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process, frees the wires around a pin that the router names without access point for up to three attempts, and fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. Run `layout_margin` took about 5.8 hours at 12 threads; run `closure_margins` took about 2.5 hours from synthesis to the routed base database and its GDS at 8 and 10 threads, and its ECO reroute about an hour.
+`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run after it with its parasitics (`make targets`, and `make targets-bad` on its damaged copies, which now include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), retunes the scheduled clock chains, repairs slew on the placement estimate and setup (sizing only, 12 ps margin) and hold (6 ps margin) on those parasitics with the constraints read again, legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process, frees the wires around a pin that the router names without access point for up to three attempts, and fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. The back-end stages run at 12 threads (`BACKEND_CORES`). Run `layout_margin` took about 5.8 hours at 12 threads. Run `closure_eco6` took about 4.8 hours from synthesis to the final ECO database at 8 and 12 threads (global route 103 minutes, detailed route 59, ECO stage 62 with a reroute of 29, not counting its first ECO stop), so with the full sign-off run of about 70 minutes one `make signoff` takes about 6 hours.
 
 `make loop-slack` reports the SS slack of the loop-path classes on a database and its sign-off parasitics, `make offsets-table` writes the scheduled-offset table (`doc/offsets.rst`), and `make unit-cells` prints the plan's per-unit cell count.
 
@@ -75,5 +75,5 @@ The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/v
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure. Setup at SS is the main one: the routed base database of run `closure_margins` misses by 21.3 ps on the coef_ready port path, which the base flow's repair did not see because the constraints written at the clock tree keep an earlier reference register for the port budget. The global route and the ECO now read the constraints again. The core_clk insertion delay stays over 350 ps with the tree in use. A trunk built on M6 and M7 with SLVT buffers meets it at the clock-tree stage, but the SRAM taps cannot reach their schedule from it yet. The ECO's reroute still meets DRT-1231 (on a scan input with no changed cell beside it, in run `closure_margins`), and its new retry frees the wires around the named pin. The placed size stays about 2.5 times the estimate of 48,000 instances, for the reasons in the plan's size table. One mutant survivor changes no output. The hand-off views are not built yet.
+Every open item stands in `signoff/pending` with its figure. The coef_ready port path is the main one: in run `closure_eco6` it misses setup by 50.1 ps at sign-off and its 109-pin enable net breaks the slew limit at 73 pins, because the ECO repairs it against another reference register than sign-off uses and a single BUFx24 drives the whole net. The global-route stage took 103 minutes, 76 of them in hold repair, because the clock-tree stage estimates clock wires on M5 while the branch nets route lower (a leaf buffer reads 46 ps at FF on the estimate and 87 ps routed); an estimate weighted by the routed layers (trial `clock_rc`) was tried and not adopted. So one `make signoff` still takes more than four hours. The core_clk insertion delay stays over 350 ps (399.7 ps at SS on the ECO database of `closure_margins`). The Gram macro and the correlator group end 20.9 and 18.6 ps off their offsets after the ECO retune of `closure_eco6`. The placed size stays about 2.5 times the estimate of 48,000 instances, for the reasons in the plan's size table. One mutant survivor changes no output. The hand-off views are not committed, since no release run has been made.
 
