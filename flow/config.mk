@@ -36,6 +36,9 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export VERILOG_TOP_PARAMS ?= GRAM_COLUMNS 2
 export KAGERA_CLOCK_GATE_MIN_FLOPS = 8
+# A register group with a scheduled offset gets one copy of its clock gate per cluster of this
+# radius in um (flow/sram_taps.tcl)
+export KAGERA_GROUP_RADIUS ?= 20
 
 # Floorplan
 # The outline comes from the measured synthesized area, written by flow/floorplan.py.

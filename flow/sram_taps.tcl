@@ -8,6 +8,8 @@
 # Find the root net
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+# Largest distance in um from a register group's cluster centre to its copy of the clock gate
+set kagera_group_radius $::env(KAGERA_GROUP_RADIUS)
 set root_net ""
 foreach load [[$block findNet core_clk] getITerms] {
   set inst [$load getInst]
@@ -184,22 +186,75 @@ dict for {group sta_pins} $register_groups {
   set chain_sinks $sink_pins
   set gate [lindex [dict values $gates] 0]
   if {$gate ne ""} {
-    set copy [odb::dbInst_create $block [$gate getMaster] ${group}_gate]
-    set gated_net [odb::dbNet_create $block ${group}_gclk]
-    $gated_net setSigType CLOCK
-    foreach pin {ENA SE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
+    # One copy of the gate per cluster of registers
+    # A copy drives its registers' clock pins directly, so a register that the placer left far from
+    # the rest would sit at the end of a long gated wire (run closure_fanout: u_aligner.ref_q[7],
+    # 52 um from the other fifteen, read 72 ps of clock slew at TT). Registers within
+    # kagera_group_radius of the median of the group form the first cluster; each further cluster
+    # starts at the first register left over. Every copy sits at the centre of its cluster and
+    # hangs on the group's chain, so the chain and its error stay those of the whole group.
+    set radius [expr {$::kagera_group_radius * [$block getDbUnitsPerMicron]}]
+    set xs {}
+    set ys {}
     foreach sink_pin $sink_pins {
-      $sink_pin disconnect
-      $sink_pin connect $gated_net
+      lassign [$sink_pin getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
     }
-    lassign [[lindex $sink_pins 0] getAvgXY] found x y
-    $copy setLocation [expr {int($x)}] [expr {int($y)}]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm GCLK] connect $gated_net
-    set chain_sinks [list [$copy findITerm CLK]]
-    puts "taps: group $group keeps its clock gate as [$copy getName], a copy of [$gate getName]"
+    set middle [expr {[llength $xs] / 2}]
+    set seed [list [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle]]
+    set left $sink_pins
+    set clusters {}
+    while {[llength $left] > 0} {
+      set inside {}
+      set outside {}
+      foreach sink_pin $left {
+        lassign [$sink_pin getAvgXY] found x y
+        if {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1]) <= $radius} {
+          lappend inside $sink_pin
+        } else {
+          lappend outside $sink_pin
+        }
+      }
+      if {[llength $inside] == 0} {
+        set inside [lrange $outside 0 0]
+        set outside [lrange $outside 1 end]
+      }
+      lappend clusters $inside
+      set left $outside
+      if {[llength $left] > 0} {
+        lassign [[lindex $left 0] getAvgXY] found x y
+        set seed [list $x $y]
+      }
+    }
+    set chain_sinks {}
+    set index 0
+    foreach cluster $clusters {
+      set suffix [expr {$index == 0 ? "" : "_$index"}]
+      set copy [odb::dbInst_create $block [$gate getMaster] ${group}_gate$suffix]
+      set gated_net [odb::dbNet_create $block ${group}_gclk$suffix]
+      $gated_net setSigType CLOCK
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set x1 0.0
+      set y1 0.0
+      foreach sink_pin $cluster {
+        lassign [$sink_pin getAvgXY] found x y
+        set x1 [expr {$x1 + $x / double([llength $cluster])}]
+        set y1 [expr {$y1 + $y / double([llength $cluster])}]
+        $sink_pin disconnect
+        $sink_pin connect $gated_net
+      }
+      $copy setLocation [expr {int($x1)}] [expr {int($y1)}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm GCLK] connect $gated_net
+      lappend chain_sinks [$copy findITerm CLK]
+      puts [format "taps: group %s keeps its clock gate as %s (a copy of %s) for %d registers at (%.1f, %.1f) um" \
+        $group [$copy getName] [$gate getName] [llength $cluster] \
+        [expr {$x1 / [$block getDbUnitsPerMicron]}] [expr {$y1 / [$block getDbUnitsPerMicron]}]]
+      incr index
+    }
   }
   set stages [expr {max(1, int(round(($mean_slow + $ss_ps - $root_arrival - 30.0) / 25.0)))}]
   dict set chains $group [list $group $stages BUFx6f_ASAP7_75t_L $chain_sinks $sta_pins $ss_ps $ff_ps]
