@@ -9,7 +9,7 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 # Largest distance in um from a register group's cluster centre to its copy of the clock gate
-set kagera_group_radius $::env(KAGERA_GROUP_RADIUS)
+set ::kagera_group_radius $::env(KAGERA_GROUP_RADIUS)
 set root_net ""
 foreach load [[$block findNet core_clk] getITerms] {
   set inst [$load getInst]
