@@ -54,6 +54,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # ECO
 # Clock pins over 66 ps at SS are taken as over the 60 ps TT limit (flow/eco_clocks.tcl).
 export KAGERA_ECO_CLOCK_SLEW_SS = 66
+# Signal pins over 300 ps at SS on the sign-off parasitics get a stronger driver, 20 ps under the
+# 320 ps limit for the rerouting of the changed nets (flow/eco.tcl).
+export KAGERA_ECO_SIGNAL_SLEW_SS = 300
 # Setup margin of the ECO's repair, for the rerouting that follows it (flow/eco.tcl).
 export KAGERA_ECO_SETUP_MARGIN = 12
 # Hold margin of the ECO's repair on the sign-off parasitics (flow/eco.tcl).

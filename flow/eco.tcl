@@ -99,6 +99,74 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
 }
+# Size the drivers of signal nets over the slew threshold on the sign-off parasitics
+# The placement estimate also reads below the extracted slew of long two-pin nets: on the routed
+# base database of run closure_fanout, place15026/A (74 um from an AND3x1) read 214 ps on the
+# estimate and 346 ps on the sign-off parasitics at SS, so repair_design left it, and it stayed
+# the one signal pin over the 320 ps limit at sign-off. Each driver of an input pin over
+# KAGERA_ECO_SIGNAL_SLEW_SS on these parasitics takes the smallest stronger cell of its own kind
+# and threshold voltage that brings all its net's pins under the threshold, or the strongest.
+# Sizing needs no new global route; clock nets are left to flow/eco_clocks.tcl.
+set signal_slew_limit [expr {double($::env(KAGERA_ECO_SIGNAL_SLEW_SS))}]
+proc kagera_net_slew {pin} {
+  set worst 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+set slew_drivers {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $signal_slew_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "eco: [get_full_name $pin] over the slew threshold on a port's net, left"
+    continue
+  }
+  dict set slew_drivers [[$driver getInst] getName] $pin
+}
+set slew_sized 0
+dict for {name pin} $slew_drivers {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set start [kagera_net_slew $pin]
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> kind drive flavor]} {
+    puts [format "eco: %s (%s) has no size ladder, %.1f ps left" $name $master $start]
+    continue
+  }
+  set ladder {}
+  set pattern [format {^%sx([0-9]+)f?_ASAP7_75t_%s$} $kind $flavor]
+  foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$flavor] {
+    set cell_name [get_property $cell name]
+    if {[regexp $pattern $cell_name -> size] && $size > $drive} {
+      lappend ladder [list $size $cell_name]
+    }
+  }
+  set final $master
+  set slew $start
+  foreach step [lsort -integer -index 0 -unique $ladder] {
+    if {![$inst swapMaster [$db findMaster [lindex $step 1]]]} {
+      continue
+    }
+    set final [lindex $step 1]
+    set slew [kagera_net_slew $pin]
+    if {$slew <= $signal_slew_limit} {
+      break
+    }
+  }
+  if {$final ne $master} {
+    incr slew_sized
+  }
+  puts [format "eco: %s %s -> %s, net slew %.1f -> %.1f ps at SS" $name $master $final $start $slew]
+}
+puts "eco: $slew_sized drivers sized for slew on the sign-off parasitics"
 report_worst_slack -max
 report_worst_slack -min
 
