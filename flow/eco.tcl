@@ -116,8 +116,12 @@ proc kagera_net_slew {pin} {
   return $worst
 }
 set slew_drivers {}
+set port_pins 0
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $signal_slew_limit} {
+    continue
+  }
+  if {[sta::is_clock $pin]} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
@@ -127,11 +131,12 @@ foreach pin [get_pins -hierarchical *] {
   }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
-    puts "eco: [get_full_name $pin] over the slew threshold on a port's net, left"
+    incr port_pins
     continue
   }
   dict set slew_drivers [[$driver getInst] getName] $pin
 }
+puts "eco: $port_pins pins over the slew threshold on nets driven by ports, left to the port buffers"
 set slew_sized 0
 dict for {name pin} $slew_drivers {
   set inst [$block findInst $name]
