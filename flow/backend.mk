@@ -54,6 +54,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # ECO
 # Clock pins over 66 ps at SS are taken as over the 60 ps TT limit (flow/eco_clocks.tcl).
 export KAGERA_ECO_CLOCK_SLEW_SS = 66
+# The ECO pulls in the latest core_clk registers while skew is over 70 ps at SS or FF, 10 ps
+# under the 80 ps limit for the rerouting of the changed clock nets (flow/eco_clocks.tcl).
+export KAGERA_ECO_SKEW_TARGET = 70
 # Signal pins over 300 ps at SS on the sign-off parasitics get a stronger driver, 20 ps under the
 # 320 ps limit for the rerouting of the changed nets (flow/eco.tcl).
 export KAGERA_ECO_SIGNAL_SLEW_SS = 300
