@@ -143,5 +143,10 @@ These findings came from the first full sign-off run (run ``layout_margin``) aga
      - high
      - The flow limits fanout to 32, and the spare entry loads every beat offered while it is empty (RTL, commit ``1074b4c``), which changes nothing at the ports since the entry is read only while its valid flag is set.
      - The bench, coverage and mutants on the changed RTL (``make ci-function``), and the sign-off slack and electrical checks of the next layout run.
+   * - 5
+     - The plan puts the ingest and coefficient output registers in a south strip under the macro row, the placer adds others there (the debug window's write data, the bank ports' owner flags), and core_clk enters at the north. In run ``closure_release`` one BUFx12 of the tool's tree at (250.1, 103.4) um fed the strip's leaf buffers across the macro row, a stage of 164 ps at SS on the sign-off parasitics. The strip's registers then arrived at up to 439.5 ps at SS, so skew was 115.7 ps at SS and 118.2 ps at FF, while the clock-tree estimate had read 63.4 ps.
+     - high
+     - None yet. The strip needs a buffered branch of its own that reaches it through a macro channel, built before the tool's tree and judged on the routed database.
+     - The skew and insertion checks of ``make targets`` on the final database, at SS and FF.
 
 No architecture change has been adopted during closure. The core_clk trunk of run ``cts_trunk`` stays switched off (``KAGERA_CLOCK_TRUNK = 0``) and no pipeline stage was added, so the plan has had no further review. Adopting either one first needs a review of the requirements and the plan by a reviewer new to the design, with its cases added to this table.

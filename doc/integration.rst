@@ -3,7 +3,7 @@ Kagera-ORX integration
 
 Kagera-ORX is one flat ASAP7 block, ``kagera_orx``, with 11 SRAM macros and four mutually asynchronous clocks. The chip places two copies, one for each observation receiver, beside the TX front end's row. This guide gives you what you need to place, power, clock and time the block on the chip. What the block does at its ports and registers is specified in :doc:`interface`.
 
-Figures that come from the layout name the run that measured them. Today that is run ``layout_margin`` (one ``make signoff`` at commit ``35fcea3``). The release run will replace these figures, so each of them sits in a table with its run beside it. Positions of pins, macros and supply straps follow from the floorplan scripts and the fixed outline. They were read from the floorplan database of ``make floorplan`` at commit ``a5ad156``, the first commit with the outline fixed.
+Figures that come from the layout name the run that measured them, each in a table with its run beside it. The clocks, offsets and views come from run ``closure_release`` (``make signoff`` at commit ``4a3eed3``), and the other layout figures from run ``layout_margin`` (commit ``35fcea3``) until a later run measures them again. Neither run is signed off. Positions of pins, macros and supply straps follow from the floorplan scripts and the fixed outline. They were read from the floorplan database of ``make floorplan`` at commit ``a5ad156``, the first commit with the outline fixed.
 
 Views
 -----
@@ -27,8 +27,8 @@ Views
      - ``constraints/kagera_orx.func.sdc``, ``constraints/kagera_orx.scan.sdc``
      - one file for each mode
    * - LEF, Liberty
-     - not yet built
-     - see Open items
+     - ``views/kagera_orx.lef``, ``views/kagera_orx_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - written by ``make handoff`` from the ECO database of run ``closure_release``, which is not signed off; the Liberty models are of the functional mode
 
 Outline
 -------
@@ -232,7 +232,7 @@ Each pin runs from y = 2.15 to 193.87 um.
      - power only, supply pins
      - 1.6 wide, 50 pitch, 2.0 offset
 
-Signals route on M2 to M7 and nothing above M7. M8 and M9 carry only the power mesh. Clock nets are routed on M5 to M7 with double width and double spacing. The macros' supply pins are horizontal M4 bars, which the M5 straps over each macro pick up and join to the core M6 straps.
+Signals route on M2 to M7 and nothing above M7. M8 and M9 carry only the power mesh. Clock nets carry a rule of the kit's width on every layer and double spacing on M5 to M7. The router is free to take them down to M2, and in run ``closure_margins`` the clock leaf nets ran mostly on M2 to M4. The macros' supply pins are horizontal M4 bars, which the M5 straps over each macro pick up and join to the core M6 straps.
 
 Clocks
 ------
@@ -253,37 +253,37 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
    * - core_clk
      - north, x = 155.580 um
      - 1.0 ns
-     - 391.0 ps
-     - not yet measured
-     - 282.4 ps
-     - 65.2 ps, 69.4 ps
-     - ``layout_margin``
+     - 431.2 ps
+     - 356.7 ps
+     - 315.1 ps
+     - 107.3 ps, 109.9 ps
+     - ``closure_release``
    * - adc_clk
      - south, x = 4.140 um
      - 2.7127 ns
-     - at most 223.8 ps
-     - not yet measured
-     - not recorded
-     - 48.2 ps, not recorded
-     - ``layout_margin``
+     - 143.6 ps
+     - 107.3 ps
+     - 87.9 ps
+     - 50.8 ps, 32.7 ps
+     - ``closure_release``
    * - tx_clk
      - south, x = 147.564 um
      - 2.0345 ns
-     - at most 223.8 ps
-     - not yet measured
-     - not recorded
-     - 54.0 ps, not recorded
-     - ``layout_margin``
+     - 145.6 ps
+     - 107.2 ps
+     - 86.7 ps
+     - 49.9 ps, 29.8 ps
+     - ``closure_release``
    * - pclk
      - west, y = 104.364 um
      - 10.0 ns
-     - at most 223.8 ps
-     - not yet measured
-     - not recorded
-     - 59.6 ps, not recorded
-     - ``layout_margin``
+     - 236.5 ps
+     - 179.2 ps
+     - 148.9 ps
+     - 53.6 ps, 34.2 ps
+     - ``closure_release``
 
-Insertion is the latest clock arrival at a register, measured from the port midway between the early and the late path, and skew is the spread of arrivals over a domain's registers outside the scheduled sinks, both with the sign-off parasitics (``make targets``). The record of run ``layout_margin`` gives the three smaller clocks' insertion as one bound and their skew at SS only, and no run has measured insertion at TT. The specification limits are 350 ps of insertion, to match the TX front end's tree, and 80 ps of skew. core_clk misses its insertion limit (see Open items).
+Insertion is the latest clock arrival at a register, measured from the port midway between the early and the late path, and skew is the spread of arrivals over a domain's registers outside the scheduled sinks, both with the sign-off parasitics (``make targets`` on the ECO database of run ``closure_release``). The specification limits are 350 ps of insertion, to match the TX front end's tree, and 80 ps of skew. core_clk misses both, because the registers of the south strip under the macro row are reached through one long tree stage across the macros and arrive up to about 75 ps after the domain's mean of 354.1 ps at SS (see Open items). Balance a neighbour's tree against the mean, not the latest register, until that is fixed.
 
 The clock pins of the 11 macros are scheduled early on purpose. Each offset, the path it serves and its achieved arrival at SS and FF are listed in :doc:`Scheduled clock offsets <offsets>`. These sinks are excluded from the skew figures above.
 
@@ -444,7 +444,7 @@ The drop is static, at SS (0.63 V), and is the block's own drop. The chip's drop
 Open items
 ----------
 
-The block is not signed off. The items below, except the missing views, are held in ``signoff/pending`` with their figures, as is one mutant survivor of the testbench that changes no output.
+The block is not signed off. The items below are held in ``signoff/pending`` with their figures, as is one mutant survivor of the testbench that changes no output.
 
 .. list-table::
    :header-rows: 1
@@ -454,34 +454,34 @@ The block is not signed off. The items below, except the missing views, are held
      - Run
      - Note
    * - Setup
-     - -20.5 ps on 6 of 30,877 endpoints at SS
-     - ``layout_margin``
-     - worst path inside the aligner
-   * - Hold
-     - -2.5 ps at FF on one endpoint, both modes
-     - ``layout_margin``
-     - a scan input inside the aligner
+     - -3.2 ps at SS on 1 of 30,913 endpoints; hold met
+     - ``closure_release``
+     - a clock-gate enable inside the aligner
    * - Slew
-     - 60 pins over the 320 ps limit at SS (worst 356.6 ps), 40 at FF
-     - ``layout_margin``
-     - worst at an internal pin
-   * - ECO route
-     - 1,116 router markers after the ECO's full reroute
-     - ``layout_margin``
-     - sign-off DRC ran on 128 of 640 windows and passed, so the GDS can still hold DRC errors
+     - 4 clock-tree pins over the 320 ps limit at every corner (worst 386.2 ps at SS)
+     - ``closure_release``
+     - all on the core_clk branch to the south strip
+   * - Port skew
+     - coefficient output registers up to 70.9 ps from core_clk's mean arrival at SS, against 50 ps
+     - ``closure_release``
+     - the output budget of 450 ps holds at the mean register, so the latest coef_data bits leave up to 71 ps later
+   * - core_clk skew
+     - 107.3 ps at SS, 109.9 ps at FF, against 80 ps
+     - ``closure_release``
+     - set by the south strip
    * - core_clk insertion
-     - 391.0 ps at SS against 350 ps
-     - ``layout_margin``
-     - up to 41 ps later than the specified match to the neighbour's tree, so time the coefficient stream with the block's own timing views
-   * - SRAM offsets
-     - 8 of 11 within 15 ps of schedule; u_ref_b0 and u_ref_b2 15.4 ps off, the Gram macro 22.8 ps off
-     - ``layout_margin``
+     - 431.2 ps at SS against 350 ps
+     - ``closure_release``
+     - up to 81 ps later than the specified match to the neighbour's tree, so time the coefficient stream with the block's own timing views
+   * - Scheduled offsets
+     - ten banks within 9.8 ps; the Gram macro 18.9 ps and the correlator group up to 29.2 ps off
+     - ``closure_release``
      - internal, listed in :doc:`Scheduled clock offsets <offsets>`
+   * - ECO route
+     - 0 router markers after two attempts
+     - ``closure_release``
+     - the first attempt stopped on a pin without access point (DRT-1231)
    * - Size
-     - 119,175 placed standard cells (16,764 um2) and 11 macros against about 48,000 placed instances
-     - ``layout_margin``
+     - 123,336 placed standard cells (17,056 um2) and 11 macros against about 48,000 placed instances
+     - ``closure_release``
      - the outline is fixed, so the die does not change
-   * - LEF and Liberty views
-     - not built by the Makefile yet
-     -
-     - the chip has no abstract of the block until they exist

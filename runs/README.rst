@@ -166,7 +166,15 @@ Each run below went through the project's flow (``make synth``, ``make floorplan
      - 
      - 
      - stopped to free memory when the run's router started; grt_hold measured 14.1 min of setup repair at global route on the closure_eco6 database
+   * - `closure_release <closure_release.rst>`_ (make signoff at 4a3eed3: RTL of 1074b4c, clustered gate copies, ECO slew sizing, skew step and RVT retune; sign-off steps run by hand side by side)
+     - ECO database; full sign-off run, hand-off, make targets, scan shift and reset X check
+     - -28.3 ps on the routed base database (ECO, sign-off parasitics); -3.2 ps on the ECO database (sign-off, SS, one clock-gate enable)
+     - -3.2 ps, 1 endpoint (ECO database)
+     - -20.5 ps on the routed base database; met on the ECO database
+     - none
+     - base route 0 markers in 67 min; ECO reroute of 10,671 nets 0 markers on its second attempt after a DRT-1231 stop (78 min)
+     - core_clk skew 107.3 ps at SS (south strip behind the macro row), insertion 431.2 ps, port skew 70.9 ps, 4 clock pins over the slew limit; 123,336 cells, hold buffers 4.08%
 
-The layout picture ``kagera_orx_final.png`` shows the final (ECO) database of run ``closure_fanout`` (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
+The layout picture ``kagera_orx_final.png`` shows the final (ECO) database of run ``closure_release`` (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
 
 ``kagera_orx_routed.png`` is the flow's own picture of the routed layout of run ``layout_first``, written by its final report.
