@@ -100,6 +100,23 @@ scheme = "qualified"
 from = ["u_control.u_debug_window.response_data", "u_control.u_debug_window.response_error", "u_control.u_status_report.message"]
 reason = "debug responses and status messages are loaded into core_clk registers with or before the request toggle and kept until pclk has taken them, because a status message is sent only after the previous acknowledge and a response changes only on the next debug request; pclk uses them only in the valid cycle of the synchronized request"
 
+# Hand-off views, committed by make handoff-views after make handoff
+[[rebuilt]]
+committed = "views/kagera_orx.lef"
+built = "build/handoff/kagera_orx.lef"
+
+[[rebuilt]]
+committed = "views/kagera_orx_SS.lib"
+built = "build/handoff/kagera_orx_SS.lib"
+
+[[rebuilt]]
+committed = "views/kagera_orx_TT.lib"
+built = "build/handoff/kagera_orx_TT.lib"
+
+[[rebuilt]]
+committed = "views/kagera_orx_FF.lib"
+built = "build/handoff/kagera_orx_FF.lib"
+
 [routing]
 top_layer = "M7"
 
