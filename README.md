@@ -4,31 +4,35 @@ Kagera-ORX is the dual-band observation analyzer of a multiband base-station tra
 
 ![Routed layout](runs/kagera_orx_final.png)
 
-**Status: not signed off.** No `make signoff` from a clean checkout has yet reached SIGNOFF PASS. The last complete one is run `layout_margin` (commit `35fcea3`): SIGNOFF OPEN with no failed check. The ECO database of run `closure_margins` (base flow at `f970dca`, ECO at `33048d8`, reroute finished on its third attempt) then passed every check of a full sign-off run except two pending rows with nothing left under them and the unrecorded figures: setup +4.5 ps at SS, hold +8.5 ps, slew, capacitance, DRC, routing and LVS met (record in `runs/closure_margins.rst`). That database was built in stages across commits, so it is not a release. Run `closure_eco6`, the attempt at one uninterrupted `make signoff` of the closure changes, read setup -50.1 ps and 73 slew pins over the limit on its ECO database, all on the coef_ready port path and its 109-pin enable net (record in `runs/closure_eco6.rst`). Run `closure_fanout` (one `make signoff` at `a2f0e22`, which adds a fanout limit of 32 to the flow's repair) reached its ECO database in 3 h 47 min with 0 router markers in the base route and the ECO reroute; sign-off's slack, electrical and clocks checks on it read setup -11.7 ps at SS (42 coef_ready endpoints into the spare register), 1 slew pin over and one clock pin at 72.0 ps at TT, and the run was stopped before its hand-off and full sign-off run, which could not end within the session (record in `runs/closure_fanout.rst`). Commit `1074b4c` then takes coef_ready off the spare register's enable in the RTL; no layout of it has been made. `signoff/pending` holds every open item with its figure.
+**Status: not signed off.** No `make signoff` has yet reached SIGNOFF PASS. The latest is run `closure_release` (commit `4a3eed3`, one `make signoff` to the ECO database and GDS in 4 h 25 min, then its sign-off steps run by hand side by side on that database; record in `runs/closure_release.rst`). On its ECO database sign-off reads setup -3.2 ps at SS on one clock-gate enable with hold met, four clock-tree pins over the slew limit, and core_clk port skew of 70.9 ps at the coefficient output against 50 ps; the project's own checks read core_clk skew 107.3 ps at SS and 109.9 ps at FF (limit 80), insertion 431.2 ps at SS (limit 350), and the Gram macro and the correlator group 18.9 and 29.2 ps off their offsets. All but the slack miss and the offsets come from one cause: core_clk reaches the south strip under the macro row through one tree stage of 164 ps at SS, which the clock-tree estimate read far shorter. `signoff/pending` holds every open item with its figure. No release has been made.
+
+The full sign-off run on that database ended SIGNOFF OPEN: 25 checks passed (among them LVS, DRC, routing, static IR drop, gate-level simulation on both netlists, the bench, coverage, mutants, crossings and equivalence), and slack, clocks and electrical are open on their pending rows.
 
 ## Targets and results
 
-Figures come from the run named beside them (records in `runs/`). The macros have typical-only Liberty, so timing through them is an estimate. Run `layout_margin` is the last full sign-off; run `closure_margins` ran the checks named in its column.
+Figures come from the run named beside them (records in `runs/`), on its final (ECO) database with the sign-off parasitics unless a row says otherwise. The macros have typical-only Liberty, so timing through them is an estimate.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 3% uncertainty | met | `closure_margins`, ECO database (full sign-off run, not recorded): setup +4.5 ps at SS, hold +8.5 ps, met in both modes at SS, TT and FF. `layout_margin` (last recorded full sign-off): setup -20.5 ps on 6 endpoints, hold -2.5 ps on one. `closure_eco6`, routed base database on sign-off parasitics: setup -45.8 ps (coef_ready port path), repaired to +12.3 ps by the ECO before its reroute. `closure_fanout`, ECO database (sign-off slack check): setup -11.7 ps on 42 coef_ready endpoints, hold +1.2 ps | `closure_margins`, `layout_margin`, `closure_eco6`, `closure_fanout` |
-| adc_clk, tx_clk, pclk | met | met at every corner | `layout_margin`, `closure_margins` |
-| core_clk skew outside scheduled sinks | 80 ps | 65.2 ps at SS, 69.4 ps at FF (sign-off parasitics); 55.5 ps at SS and 67.6 ps at FF on the routed base database of `closure_margins` (ECO report, sign-off parasitics); 93.9 ps at SS on the ECO database of `closure_fanout` (miss) | `layout_margin` (`make targets`), `closure_margins`, `closure_fanout` (`make targets`) |
-| adc_clk, tx_clk, pclk skew | 80 ps | 48.2, 54.0, 59.6 ps at SS | `layout_margin` (`make targets`) |
-| Insertion delay | 350 ps | core_clk 399.7 ps at SS (miss), 321.9 ps at TT, 283.8 ps at FF; adc_clk, tx_clk and pclk at most 218.5 ps at SS (ECO database of `closure_margins`, sign-off parasitics). A trunk with SLVT buffers reached 342.5 ps at the clock-tree stage (`cts_trunk`, not adopted: the SRAM taps fail with it). `closure_fanout`: 405.2 ps at SS, 317.1 ps at TT, 273.7 ps at FF | `closure_margins` (`make targets`), `cts_trunk`, `closure_fanout` |
-| Scheduled offsets (SRAM -80 ps SS / -58 ps FF, correlator reference -40 / -29 ps) | within 15 ps | `closure_margins`: 10 of 11 SRAM offsets within 11.0 ps after the ECO retune, the Gram macro 36.5 ps off after a retune that read stale arrivals (fixed since). `closure_eco6`: all within 12.5 ps at the clock tree; after the ECO retune on sign-off parasitics nine macros within 7.3 ps and the Gram macro and correlator group 20.9 and 18.6 ps off. `closure_fanout` (`make targets`): ten macros within 13.3 ps, the Gram macro 15.6 ps and the correlator group up to 33.4 ps off | `closure_margins`, `closure_eco6`, `closure_fanout` |
-| Hold-buffer area | under 10% of cell area | 2.86% (6,472 buffers); 3.87% (8,969) after the tree in `closure_margins` with the 12 ps hold margin; 4.08% (9,470) on the ECO database of `closure_fanout` | `layout_margin` (`make targets`), `closure_margins`, `closure_fanout` |
-| SLVT share | at most 32% of cells | 4.2% (5,004 cells); 4.0% after the tree in `closure_margins` | `layout_margin` (`make targets`), `closure_margins` |
-| Outline | 1.6:1 at 52% starting utilization, die 60,950 to 61,050 um2 | core 306.88 x 191.70 um (1.601), die 311.20 x 196.02 um (61,002 um2), 52.0% at the floorplan, fixed in the floorplan script | `closure_margins` |
-| Slew, capacitance, fanout | Liberty limits | none over at any corner in either mode on the ECO database of `closure_margins` (worst slew 313.7 ps at FF); on that of `closure_fanout` one pin at 346.5 ps at SS (a 74 um two-pin net) and one clock pin at 72.0 ps at TT against the clock limit of 60 ps; fanout is limited by neither Liberty nor the sign-off constraints (the flow limits it to 32) | `closure_margins`, `closure_fanout` |
-| Routing | no signal above M7, DRC clean | ECO database of `closure_margins`: sign-off routing, DRC (0 judged markers, 128 of 640 windows) and LVS pass; its ECO reroute reached 0 router markers on the third attempt after two stops on DRT-1231. Base detailed route of `closure_eco6`: 0 markers | `closure_margins`, `closure_eco6` |
-| Static IR drop | 3% | 1.38% on VDD, 1.33% on VSS | `closure_margins` (ECO database) |
-| Placed instances | about 48,000 | 119,175 (16,764 um2) standard cells and 11 macros; the plan's size table gives each unit's cause | `layout_margin` |
-| Synthesized cells | at most 144,000 (1.5 x 96,000) | 113,627 | `layout_margin`, `closure_margins` |
+| core_clk at SS, 5% OCV, 3% uncertainty | met | setup -3.2 ps at SS on 1 endpoint (u_aligner.metric[0] to a clock-gate enable), hold met in both modes at SS, TT and FF (miss). Best earlier: setup +4.5 ps, hold +8.5 ps on a database built in stages (`closure_margins`) | `closure_release`, `4a3eed3` |
+| adc_clk, tx_clk, pclk | met | met at every corner | `closure_release`, `4a3eed3` |
+| Port budgets and skew at port registers | sign-off's port skew limit of 50 ps | core_clk coefficient output registers up to 70.9 ps from the mean arrival at SS, 22 of 77 over (miss) | `closure_release`, `4a3eed3` |
+| core_clk skew outside scheduled sinks | 80 ps | 107.3 ps at SS, 109.9 ps at FF (miss). Best earlier: 55.5 ps at SS and 67.6 ps at FF on the routed base database of `closure_margins` | `closure_release` (`make targets`), `4a3eed3` |
+| adc_clk, tx_clk, pclk skew | 80 ps | at most 53.6 ps at SS and 34.2 ps at FF | `closure_release` (`make targets`), `4a3eed3` |
+| Insertion delay | 350 ps | core_clk 431.2 ps at SS (miss), 356.7 ps at TT, 315.1 ps at FF; adc_clk, tx_clk and pclk at most 236.5 ps at SS. Best earlier: 391.0 ps at SS (`layout_margin`); a trunk trial reached 342.5 ps at the clock-tree stage (`cts_trunk`, not adopted) | `closure_release` (`make targets`), `4a3eed3` |
+| Scheduled offsets (SRAM -80 ps SS / -58 ps FF, correlator reference -40 / -29 ps) | within 15 ps, at most 150 ps | ten banks within 9.8 ps at SS and FF; Gram macro 18.9 ps off, correlator group up to 29.2 ps off (miss); table in `doc/offsets.rst` | `closure_release` (`make targets`, `make offsets-table`), `4a3eed3` |
+| Hold-buffer area | under 10% of cell area | 4.08% (9,428 buffers, 695.8 um2) | `closure_release` (`make targets`), `4a3eed3` |
+| SLVT share | at most 32% of cells | 4.9% (6,043 cells) | `closure_release` (`make targets`), `4a3eed3` |
+| Outline | 1.6:1 at 52% starting utilization, die 60,950 to 61,050 um2 | core 306.88 x 191.70 um (1.601), die 311.20 x 196.02 um (61,002 um2), 52.1% at the floorplan | `closure_release` (`make targets`), `4a3eed3` |
+| Slew, capacitance, fanout | Liberty limits | 4 clock-tree pins over the 320 ps slew limit at every corner, all on the branch to the south strip (worst 386.2 ps at SS, miss); no signal pin over | `closure_release`, `4a3eed3` |
+| Routing | no signal above M7, DRC clean | base route 0 markers; ECO reroute 0 markers on its second attempt after one DRT-1231 stop; sign-off DRC, routing and LVS pass | `closure_release`, `4a3eed3` |
+| Static IR drop | 3% | 2.95% on VDD, 1.48% on VSS at 102.0 mW (1.38% and 1.33% in `closure_margins`; the rise was not analyzed) | `closure_release`, `4a3eed3` |
+| Placed instances | about 48,000 | 123,336 standard cells (17,056 um2) and 11 macros; the plan's size table gives each unit's cause | `closure_release` (`make targets`), `4a3eed3` |
+| Synthesized cells | at most 144,000 (1.5 x 96,000) | 114,636 | `closure_release`, `4a3eed3` |
 | GRAM_COLUMNS | 2 to 6, nearest 48,000 placed | 2 | `runs/place_gram4.rst` |
 | Cycles per capture x columns | at most 330,000 | 135,151 x 2 = 270,302 (six columns: 313,386) | bench `test=workload`, `runs/throughput.rst` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | `make ci` |
+| Scan shift, reset X check | every chain, no unknown control output | 8 of 8 chains shift; 815 checks pass; each fails on its bad input | `closure_release`, `4a3eed3` |
 
 The outline is frozen: the floorplan takes a core of 306.88 x 191.70 um and a die of 311.20 x 196.02 um (61,002 um2) as fixed numbers, so an RTL change moves utilization and not the die.
 
@@ -63,17 +67,18 @@ Three checks read a global placement differently from a legal one. The keep-out 
 
 A fresh clone of commit `eaeb5b0` passed `.ci/run` in 23.8 minutes with `FLOW_CORES=4 BENCH_CORES=4`, on this machine while other flows ran (load average 11 to 15 on 15 cores), so the time is an upper bound. The flow branch was the longer one, and global placement alone took 13.6 minutes of it. The resizer and detailed placement that CI now leaves out took 2.4 minutes at 4 threads on the same global placement, so most of the gain over the serial CI through detailed placement (about 40 minutes in run `place_gram2_timing`) comes from the two branches.
 
-`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run after it with its parasitics (`make targets`, and `make targets-bad` on its damaged copies, which now include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), retunes the scheduled clock chains, repairs slew on the placement estimate and setup (sizing only, 12 ps margin) and hold (6 ps margin) on those parasitics with the constraints read again, legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process, frees the wires around a pin that the router names without access point for up to three attempts, and fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. The back-end stages run at 12 threads (`BACKEND_CORES`). Run `layout_margin` took about 5.8 hours at 12 threads. Run `closure_eco6` took about 4.8 hours from synthesis to the final ECO database at 8 and 12 threads (global route 103 minutes, detailed route 59, ECO stage 62 with a reroute of 29, not counting its first ECO stop), so with the full sign-off run of about 70 minutes one `make signoff` takes about 6 hours.
+`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run after it with its parasitics (`make targets`, and `make targets-bad` on its damaged copies, which now include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), repairs clock slew, pulls in the latest core_clk registers while skew is over 70 ps, retunes the scheduled clock chains, repairs slew on the placement estimate, sizes the drivers of signal nets over 300 ps on those parasitics, and repairs setup (sizing only, 12 ps margin) and hold (6 ps margin) with the constraints read again. It then legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process, frees the wires around a pin that the router names without access point for up to three attempts, and fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. The back-end stages run at 12 threads (`BACKEND_CORES`). In run `closure_release` the layout took 4 h 25 min (synthesis 5.5 min, placement 18, clock tree 16, global route 26, detailed route 67, ECO 34, ECO reroute 78 in two attempts), and the hand-off and sign-off steps that follow took 71 minutes when run side by side (the full sign-off run 71 minutes at 11 threads, the hand-off 29 minutes at 2), so one `make signoff`, which runs them one after the other, takes about six hours.
+
+`make handoff` writes the hand-off views of the final database into `build/handoff/`: GDS, the netlist with and without supply pins, the abstract LEF, Liberty models at SS, TT and FF in the functional mode (each corner in an OpenROAD session of its own, from the functional SDC without driving cells), SPEF at each corner from sign-off's extraction, and the SDC of both modes. `make handoff-views` copies the LEF and the three Liberty models into `views/`, and sign-off's rebuilt check compares those with the ones just built.
 
 `make loop-slack` reports the SS slack of the loop-path classes on a database and its sign-off parasitics, `make offsets-table` writes the scheduled-offset table (`doc/offsets.rst`), and `make unit-cells` prints the plan's per-unit cell count.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`, `make check-floorplan`, `make xcheck`, `make scan-sim` (scan shift through the eight chains, about 12 minutes), `make units`, `make bench`, `make throughput`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`, `make check-floorplan`, `make xcheck`, `make scan-sim` (scan shift through the eight chains, about 17 minutes), `make units`, `make bench`, `make throughput`.
 
 ## Verification
 
-The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/verification.rst`) was written from the specification and checks the engine's results bit for bit against the reference model. All twelve runs pass on the RTL, coverage reaches 99.7% of lines and 98.8% of branches, and the sign-off mutant check passes its bars (29 of 30 and 20 of 20 caught at `df45347`, the survivor changing no output). All 24 gate-level runs pass on both netlists (run `layout_margin`). Each engine unit also has a unit test against its model under `tests/unit/`. The reset X check (`make xcheck`) and the scan shift simulation through all eight chains (`make scan-sim`) pass on the final database of run `layout_margin` (779 checks, 8 of 8 chains), and each fails on its bad input. The clock, cell and outline target check (`make targets`) fails on its three damaged copies as it must (run `layout_margin`).
+The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/verification.rst`) was written from the specification and checks the engine's results bit for bit against the reference model. All twelve runs pass on the RTL, coverage reaches 99.7% of lines and 98.8% of branches, and the sign-off mutant check passes its bars (29 of 30 and 20 of 20 caught at `df45347`, the survivor changing no output). All 24 gate-level runs pass on both netlists (run `layout_margin`). Each engine unit also has a unit test against its model under `tests/unit/`. The reset X check (`make xcheck`) and the scan shift simulation through all eight chains (`make scan-sim`) pass on the final database of run `closure_release` (815 checks, 8 of 8 chains), and each fails on its bad input. The clock, cell and outline target check (`make targets`) and the offset table fail on their damaged copies as they must (`make targets-bad`, run `closure_release`).
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure. The coef_ready port path is the main one. In run `closure_fanout` the fanout limit split its wide enable net, which cleared 72 of the 73 slew pins of `closure_eco6` and took the miss from -50.1 to -11.7 ps at sign-off; the 42 endpoints left are the spare register, whose enable took coef_ready until commit `1074b4c` (not yet laid out). Two causes stay on that path: a hold buffer on the port's input net (33 ps at SS) that sign-off's hold figures do not call for, and the spare register clocked 84 ps before the budget's reference register. On the same database one clock pin reads 72.0 ps at TT (u_aligner.ref_q[7], limit 60 ps), core_clk skew 93.9 ps at SS (limit 80) and insertion 405.2 ps at SS (limit 350), and the correlator group ends up to 33.4 ps and the Gram macro 15.6 ps off their offsets, because the routed tree comes out longer than the clock-tree stage's M5 estimate (an estimate weighted by the routed layers, trial `clock_rc`, was tried and not adopted). The global-route stage now takes 32 minutes, and one `make signoff` reached its ECO database in 3 h 47 min; with the hand-off and the full sign-off run it stays over four hours. The placed size stays about 2.5 times the estimate of 48,000 instances, for the reasons in the plan's size table. One mutant survivor changes no output. The hand-off views are not committed, since no release run has been made.
-
+Every open item stands in `signoff/pending` with its figure. The main one is the clock of the south strip, the registers under the macro row (ingest, coefficient output, and the debug window's write data that the placer puts there). In run `closure_release` one BUFx12 of core_clk's tree at (250.1, 103.4) um feeds the strip's leaf buffers across the macro row in one stage of 164 ps at SS, which the clock-tree estimate read far shorter. That stage sets core_clk's skew (107.3 ps at SS, limit 80), its insertion (431.2 ps at SS, limit 350), the port skew at the coefficient output (70.9 ps, limit 50) and the four clock pins over the slew limit. The ECO cannot repair it, and the next step is a buffered branch for the strip through a macro channel, built before the tool's tree. The correlator group's chain scales by 0.585 between SS and FF while the register mean scales by 0.66, so its schedule of -40 ps at SS and -29 ps at FF is missed by up to 29.2 ps at FF; a retune that can add a stage is the next step. The Gram macro is 18.9 ps off, and setup misses by 3.2 ps on one clock-gate enable. The ECO's reroute needed a second attempt after a DRT-1231 stop. The placed size stays about 2.5 times the estimate of 48,000 instances, for the reasons in the plan's size table. One mutant survivor changes no output. The hand-off views in `views/` come from run `closure_release`, which is not signed off.
