@@ -122,21 +122,25 @@ SIGNOFF_FULL_OUT ?= build/signoff/kagera_orx
 signoff: layout
 	$(MAKE) signoff-checks
 
-# The scan shift simulation and the reset X check need no parasitics, so they run beside the
-# sign-off run, and their logs go to build/signoff/own_checks.
+# The scan shift simulation and the reset X check need no parasitics, and the clock, cell and
+# outline targets read the hand-off's extraction of the same final database (the sign-off
+# command's own, run by make handoff just before), so all three run beside the sign-off run.
+# Their logs go to build/signoff/own_checks.
 OWN_LOGS := build/signoff/own_checks
+OWN_SPEF_DIR = $(abspath $(HANDOFF_PARASITICS))/parasitics
 signoff-checks:
 	mkdir -p $(OWN_LOGS)
+	@test -n "$(HANDOFF_PARASITICS)" || { echo "signoff-checks: the targets need the hand-off's extraction (HANDOFF_PARASITICS)"; exit 1; }
 	status=0; \
 	( $(MAKE) scan-sim scan-sim-bad SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb > $(OWN_LOGS)/scan.log 2>&1; echo $$? > $(OWN_LOGS)/scan.rc ) & \
 	( { $(MAKE) xcheck XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v && $(MAKE) xcheck-bad; } > $(OWN_LOGS)/xcheck.log 2>&1; echo $$? > $(OWN_LOGS)/xcheck.rc ) & \
-	signoff run signoff/kagera_orx.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_FULL_OUT) || status=1; \
-	for target in targets targets-bad; do \
+	( rc=0; for target in targets targets-bad; do \
 		$(MAKE) $$target TARGET_ODB=$(ECO_RESULTS)/6_final.odb TARGET_FLOORPLAN=$(BACKEND_RESULTS)/2_floorplan.odb \
-			TARGET_SPEF_DIR=$(CURDIR)/$(SIGNOFF_FULL_OUT)/parasitics || status=1; \
-	done; \
+			TARGET_SPEF_DIR=$(OWN_SPEF_DIR) || rc=1; \
+	  done > $(OWN_LOGS)/targets.log 2>&1; echo $$rc > $(OWN_LOGS)/targets.rc ) & \
+	signoff run signoff/kagera_orx.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_FULL_OUT) || status=1; \
 	wait; \
-	for check in scan xcheck; do \
+	for check in scan xcheck targets; do \
 		cat $(OWN_LOGS)/$$check.log; \
 		test "$$(cat $(OWN_LOGS)/$$check.rc)" = 0 || { echo "signoff-checks: $$check failed"; status=1; }; \
 	done; \
