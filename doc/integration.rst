@@ -3,7 +3,7 @@ Kagera-ORX integration
 
 Kagera-ORX is one flat ASAP7 block, ``kagera_orx``, with 11 SRAM macros and four mutually asynchronous clocks. The chip places two copies, one for each observation receiver, beside the TX front end's row. This guide gives you what you need to place, power, clock and time the block on the chip. What the block does at its ports and registers is specified in :doc:`interface`.
 
-Figures that come from the layout name the run that measured them, each in a table with its run beside it. The clocks, offsets, power and views come from run ``closure_strip`` (commit ``228cb3b``), and the other layout figures from run ``layout_margin`` (commit ``35fcea3``) until a later run measures them again. Neither run is signed off. Positions of pins, macros and supply straps follow from the floorplan scripts and the fixed outline. They were read from the floorplan database of ``make floorplan`` at commit ``a5ad156``, the first commit with the outline fixed.
+Figures that come from the layout name the run that measured them, each in a table with its run beside it. The clocks, offsets, power and views come from run ``closure_strip_vt``, whose database reads SIGNOFF PASS (layout at commit ``228cb3b``, threshold-voltage ECO at ``ff14ca0``, sign-off steps at ``bc3c0b2``), and the other layout figures from run ``layout_margin`` (commit ``35fcea3``, not signed off) until a later run measures them again. No release has been made: the sign-off of run ``closure_strip_vt`` was run by hand and not by one ``make signoff``. Positions of pins, macros and supply straps follow from the floorplan scripts and the fixed outline. They were read from the floorplan database of ``make floorplan`` at commit ``a5ad156``, the first commit with the outline fixed.
 
 Views
 -----
@@ -28,7 +28,7 @@ Views
      - one file for each mode
    * - LEF, Liberty
      - ``views/kagera_orx.lef``, ``views/kagera_orx_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - written by ``make handoff`` from the ECO database of run ``closure_strip``, which is not signed off; the Liberty models are of the functional mode
+     - written by ``make handoff`` from the ECO database of run ``closure_strip``; built again from the signed-off database of run ``closure_strip_vt`` they are byte for byte the same. The Liberty models are of the functional mode
 
 Outline
 -------
@@ -257,7 +257,7 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
      - 308.8 ps
      - 262.6 ps
      - 65.6 ps, 55.9 ps
-     - ``closure_strip``
+     - ``closure_strip_vt``
    * - adc_clk
      - south, x = 4.140 um
      - 2.7127 ns
@@ -265,7 +265,7 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
      - 107.4 ps
      - 87.8 ps
      - 50.7 ps, 32.6 ps
-     - ``closure_strip``
+     - ``closure_strip_vt``
    * - tx_clk
      - south, x = 147.564 um
      - 2.0345 ns
@@ -273,7 +273,7 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
      - 105.5 ps
      - 85.4 ps
      - 49.1 ps, 29.7 ps
-     - ``closure_strip``
+     - ``closure_strip_vt``
    * - pclk
      - west, y = 104.364 um
      - 10.0 ns
@@ -281,9 +281,9 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
      - 175.4 ps
      - 145.7 ps
      - 54.9 ps, 34.9 ps
-     - ``closure_strip``
+     - ``closure_strip_vt``
 
-Insertion is the latest clock arrival at a register, measured from the port midway between the early and the late path, and skew is the spread of arrivals over a domain's registers outside the scheduled sinks, both with the sign-off parasitics (``make targets`` on the ECO database of run ``closure_strip``). The specification limits are 350 ps of insertion, to match the TX front end's tree, and 80 ps of skew. core_clk meets skew and misses insertion: its registers arrive from 328.2 to 393.7 ps at SS around a mean of 357.9 ps, 233.3 ps at FF (see Open items). Balance a neighbour's tree against that mean, not the latest register.
+Insertion is the latest clock arrival at a register, measured from the port midway between the early and the late path, and skew is the spread of arrivals over a domain's registers outside the scheduled sinks, both with the sign-off parasitics (``make targets`` on the final database of run ``closure_strip_vt``). The specification limits are 350 ps of insertion, to match the TX front end's tree, and 80 ps of skew. core_clk meets skew and misses insertion: its registers arrive from 328.2 to 393.7 ps at SS around a mean of 357.9 ps, 233.3 ps at FF (see Open items). Balance a neighbour's tree against that mean, not the latest register.
 
 The clock pins of the 11 macros are scheduled early on purpose. Each offset, the path it serves and its achieved arrival at SS and FF are listed in :doc:`Scheduled clock offsets <offsets>`. These sinks are excluded from the skew figures above.
 
@@ -427,15 +427,15 @@ Power and IR drop
    * - Power
      - 102.7 mW
      -
-     - ``closure_strip`` (sign-off)
+     - ``closure_strip_vt`` (sign-off)
    * - Static IR drop, VDD
      - 2.70%
      - 3%
-     - ``closure_strip`` (sign-off)
+     - ``closure_strip_vt`` (sign-off)
    * - Static IR drop, VSS
      - 1.46%
      - 3%
-     - ``closure_strip`` (sign-off)
+     - ``closure_strip_vt`` (sign-off)
 
 The standard cells switch with the activity of the testbench's workload run (``+test=workload``, continuous captures with both streams running), which :doc:`verification` names as the source of the power figures. The macros are taken at the specification's 3 mW for each 256x128 macro and 1 mW for the Gram macro. The record gives the power as one total, without its corner or a split by domain.
 
@@ -444,7 +444,7 @@ The drop is static, at SS (0.63 V), and is the block's own drop. The chip's drop
 Open items
 ----------
 
-The block is not signed off. The items below are held in ``signoff/pending`` with their figures, as is one mutant survivor of the testbench that changes no output.
+Sign-off passes on the database of run ``closure_strip_vt``, and no release has been made. The items below are the project's own misses, held in ``signoff/pending`` with their figures, as is one mutant survivor of the testbench that changes no output.
 
 .. list-table::
    :header-rows: 1
@@ -453,13 +453,9 @@ The block is not signed off. The items below are held in ``signoff/pending`` wit
      - Figure
      - Run
      - Note
-   * - Setup
-     - -4.9 ps at SS on 4 of 30,913 endpoints; hold met
-     - ``closure_strip``
-     - two ingest counters and two aligner product sums; the threshold-voltage ECO, not yet through a full run, reads +5.3 ps on the same parasitics
    * - core_clk insertion
      - 393.7 ps at SS against 350 ps, register mean 357.9 ps
-     - ``closure_strip``
+     - ``closure_strip_vt``
      - up to 44 ps later than the specified match to the neighbour's tree, so time the coefficient stream with the block's own timing views
    * - ECO route
      - 0 router markers after two attempts
@@ -467,5 +463,5 @@ The block is not signed off. The items below are held in ``signoff/pending`` wit
      - the first attempt stopped on a pin without access point (DRT-1231)
    * - Size
      - 123,564 placed standard cells (17,067 um2) and 11 macros against about 48,000 placed instances
-     - ``closure_strip``
+     - ``closure_strip_vt``
      - the outline is fixed, so the die does not change

@@ -192,6 +192,15 @@ Each run below went through the project's flow (``make synth``, ``make floorplan
      - base route 0 markers in 63 min; ECO reroute of 6,720 nets 0 markers on its second attempt after a DRT-1231 stop (73 min)
      - core_clk skew 65.6 ps at SS, 55.9 ps at FF, insertion 393.7 ps; every offset within 11.6 ps; 123,564 cells, hold buffers 3.90%
 
-The layout picture ``kagera_orx_final.png`` shows the final (ECO) database of run ``closure_strip`` (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
+   * - `closure_strip_vt <closure_strip_vt.rst>`_ (ECO database of closure_strip through make eco-vt at ff14ca0; sign-off steps by hand at bc3c0b2; a clean-checkout make signoff of bc3c0b2 rebuilt the same ECO database and was stopped at its reroute)
+     - final database; full sign-off run, hand-off, make targets, scan shift and reset X check
+     - +5.3 ps on the final database (sign-off, SS)
+     - 0
+     - +4.1 ps at FF
+     - none
+     - as closure_strip (the threshold-voltage ECO moves no wire); sign-off DRC, routing and LVS pass
+     - SIGNOFF PASS, 29 checks passed; core_clk insertion 393.7 ps (miss of the project's own check), skew 65.6 ps at SS, every offset within 11.6 ps; 123,564 cells
+
+The layout picture ``kagera_orx_final.png`` shows the final database of run ``closure_strip_vt`` (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
 
 ``kagera_orx_routed.png`` is the flow's own picture of the routed layout of run ``layout_first``, written by its final report.

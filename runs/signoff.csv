@@ -11,7 +11,7 @@ kagera_orx,hold_slack_ns,0.004058
 kagera_orx,max_delays_ns,3
 kagera_orx,period_ns,1
 kagera_orx,power_mw,102.73
-kagera_orx,setup_slack_ns,-0.004869
+kagera_orx,setup_slack_ns,0.005308
 kagera_orx,synth_cells,114636
 kagera_orx,timed_endpoints,62074
 kagera_orx,wire_length_um,892236
