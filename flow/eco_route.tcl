@@ -13,10 +13,22 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Free the wires around pins that lost their access point
-# A pin named by DRT-1231 in an earlier attempt has routed wires of other nets over every access
-# point that its changed neighbourhood left. Every net of the cells within 3 um is freed and
-# keeps its guides.
+# Free kept wires that end on a pin at a gcell line away from its access points
+# Such a wire end, left by a worker edge of the base route, stopped the ECO's route with DRT-1231
+# in runs closure_release and closure_strip (flow/eco_pin_stubs.tcl gives the cause). The nets
+# keep their guides and are routed again from the pins' access points.
+source $::env(PROJECT_DIR)/flow/eco_pin_stubs.tcl
+set stub_nets [kagera_pin_stub_nets $block]
+foreach entry $stub_nets {
+  lassign $entry net where
+  puts "eco route: [$net getName] meets $where"
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco route: [llength $stub_nets] nets freed for wire ends on a gcell line away from a pin's access points"
+
+# Free the wires around pins that the router still named without access point
+# A pin named by DRT-1231 in an earlier attempt gets every net of the cells within 3 um freed,
+# each keeping its guides.
 set blocked_file $::env(KAGERA_ECO_BLOCKED_PINS)
 if {[file exists $blocked_file]} {
   set handle [open $blocked_file]
