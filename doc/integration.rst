@@ -460,7 +460,7 @@ Sign-off passes on the database of run ``closure_strip_vt``, and no release has 
    * - ECO route
      - 0 router markers after two attempts
      - ``closure_strip``
-     - the first attempt stopped on a pin without access point (DRT-1231)
+     - the first attempt stopped on a pin without access point (DRT-1231); the cause is fixed in the flow and the same database then rerouted in one attempt (run ``eco_pin_stubs``)
    * - Size
      - 123,564 placed standard cells (17,067 um2) and 11 macros against about 48,000 placed instances
      - ``closure_strip_vt``

@@ -65,7 +65,7 @@ Three checks read a global placement differently from a legal one. The keep-out 
 
 A fresh clone of commit `eaeb5b0` passed `.ci/run` in 23.8 minutes with `FLOW_CORES=4 BENCH_CORES=4`, on this machine while other flows ran (load average 11 to 15 on 15 cores), so the time is an upper bound. The flow branch was the longer one, and global placement alone took 13.6 minutes of it. The resizer and detailed placement that CI now leaves out took 2.4 minutes at 4 threads on the same global placement, so most of the gain over the serial CI through detailed placement (about 40 minutes in run `place_gram2_timing`) comes from the two branches.
 
-`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run beside it too, on the hand-off's sign-off extraction of the same final database (`make targets`, and `make targets-bad` on its damaged copies, which include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), repairs clock slew, pulls in the latest core_clk registers while skew is over 70 ps, retunes the scheduled clock chains (sizes of the last two stages, SLVT ahead of them, and up to two added stages for a chain still more than 10 ps off), repairs slew on the placement estimate, sizes the drivers of signal nets over 300 ps on those parasitics, and repairs setup (sizing only, 12 ps margin) and hold (6 ps margin) with the constraints read again. It then legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process, frees the wires around a pin that the router names without access point for up to three attempts, and fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. Last, `make eco-vt-parasitics eco-vt` extracts that database, moves the cells of paths under 3 ps of setup at SS to a faster threshold voltage (footprints and wires unchanged, hold at FF kept), and writes the final database and GDS again. The back-end stages run at 12 threads (`BACKEND_CORES`). In run `closure_strip` the back-end stages took 3 h 39 min up to the ECO's GDS (clock tree 17.7 min at 4 threads, global route 26.6, detailed route 63.3, final report 8.4, sign-off extraction 7.3, ECO 16.1, ECO reroute 73.3 in two attempts, ECO final report 5.9), so with synthesis and placement (23.7 minutes in run `closure_release`) the layout takes about four hours. The threshold-voltage ECO adds about 20 minutes, of which its own step took 5 minutes at 2 threads on that run's database. The sign-off steps that follow took 61 minutes in that run when run side by side (the full sign-off run at 11 threads, the hand-off 25 minutes at 2, the scan shift simulation 12 minutes), so one `make signoff`, which runs the hand-off and then the sign-off run with the own checks beside it, takes five and a half to six hours. The clean-checkout run of `bc3c0b2` (`runs/closure_strip_vt.rst`) reached its ECO database in 3 h 20 min, beside other work.
+`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run beside it too, on the hand-off's sign-off extraction of the same final database (`make targets`, and `make targets-bad` on its damaged copies, which include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), repairs clock slew, pulls in the latest core_clk registers while skew is over 70 ps, retunes the scheduled clock chains (sizes of the last two stages, SLVT ahead of them, and up to two added stages for a chain still more than 10 ps off), repairs slew on the placement estimate, sizes the drivers of signal nets over 300 ps on those parasitics, and repairs setup (sizing only, 12 ps margin) and hold (6 ps margin) with the constraints read again. It then legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process. Each attempt first frees the kept nets whose wire ends on a gcell line on one of their pins away from its access points, the cause of the reroute's DRT-1231 stops (`flow/eco_pin_stubs.tcl`, `runs/eco_pin_stubs.rst`); a pin that the router still names without access point has the wires around it freed for the next attempt, up to three, and the stage fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. Last, `make eco-vt-parasitics eco-vt` extracts that database, moves the cells of paths under 3 ps of setup at SS to a faster threshold voltage (footprints and wires unchanged, hold at FF kept), and writes the final database and GDS again. The back-end stages run at 12 threads (`BACKEND_CORES`). In run `closure_strip` the back-end stages took 3 h 39 min up to the ECO's GDS (clock tree 17.7 min at 4 threads, global route 26.6, detailed route 63.3, final report 8.4, sign-off extraction 7.3, ECO 16.1, ECO reroute 73.3 in two attempts, ECO final report 5.9), so with synthesis and placement (23.7 minutes in run `closure_release`) the layout takes about four hours. The threshold-voltage ECO adds about 20 minutes, of which its own step took 5 minutes at 2 threads on that run's database. The sign-off steps that follow took 61 minutes in that run when run side by side (the full sign-off run at 11 threads, the hand-off 25 minutes at 2, the scan shift simulation 12 minutes), so one `make signoff`, which runs the hand-off and then the sign-off run with the own checks beside it, takes five and a half to six hours. The clean-checkout run of `bc3c0b2` (`runs/closure_strip_vt.rst`) reached its ECO database in 3 h 20 min, beside other work.
 
 `make handoff` writes the hand-off views of the final database into `build/handoff/`: GDS, the netlist with and without supply pins, the abstract LEF, Liberty models at SS, TT and FF in the functional mode (each corner in an OpenROAD session of its own, from the functional SDC without driving cells), SPEF at each corner from sign-off's extraction, and the SDC of both modes. `make handoff-views` copies the LEF and the three Liberty models into `views/`, and sign-off's rebuilt check compares those with the ones just built.
 
@@ -79,4 +79,4 @@ The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/v
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure. Sign-off has no open check on the database of run `closure_strip_vt`; the rows left are the project's own. core_clk insertion is 393.7 ps at SS against 350 ps, with the register mean at 357.9 ps, so it is the tree as a whole and not one branch; the plan's attempts and their best figures are in the pending row. The placed size stays about 2.5 times the estimate of 48,000 instances, for the reasons in the plan's size table. One mutant survivor changes no output. The ECO's reroute needed a second attempt after a DRT-1231 stop in runs `closure_release` and `closure_strip`. No release has been made: that database's sign-off steps were run by hand, and one `make signoff` from a clean checkout, about six hours, has not yet run to its end.
+Every open item stands in `signoff/pending` with its figure. Sign-off has no open check on the database of run `closure_strip_vt`; the rows left are the project's own. core_clk insertion is 393.7 ps at SS against 350 ps, with the register mean at 357.9 ps, so it is the tree as a whole and not one branch; the plan's attempts and their best figures are in the pending row. The placed size stays about 2.5 times the estimate of 48,000 instances, for the reasons in the plan's size table. One mutant survivor changes no output. The ECO's reroute needed a second attempt after a DRT-1231 stop in runs `closure_release` and `closure_strip`; the cause is found, and with its fix the reroute of the ECO database of run `closure_strip` ended clean in one attempt, 30 minutes sooner (run `eco_pin_stubs`), but no `make signoff` has gone through it yet. No release has been made: that database's sign-off steps were run by hand, and one `make signoff` from a clean checkout, about six hours, has not yet run to its end.
