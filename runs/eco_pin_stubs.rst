@@ -58,4 +58,22 @@ Trial
 
 The freed nets are rerouted at once with the ECO's 6,720, and the third pass, where the old attempt stopped, ran through. The reroute of the ECO thus takes one attempt here, about 30 minutes less than before. One database does not show that no other kind of wire end stops the router, so ``make eco-route`` keeps its named-pin second and third attempts.
 
-The trial's database then went on through ``make eco-finish eco-vt-parasitics eco-vt`` and the sign-off steps of ``make signoff-checks`` at commit ``aef1473`` (below).
+
+Threshold-voltage ECO and sign-off of the trial's database
+----------------------------------------------------------
+
+The trial's database then went on, in a clone of commit ``aef1473`` (the fix as committed), through ``make eco-finish eco-vt-parasitics eco-vt`` and ``make signoff-checks``: the hand-off, then ``signoff run signoff/kagera_orx.toml -j 12 --record`` with the scan shift simulation, the reset X check and the targets beside it. Its routed base and ECO databases are those that ``make layout`` builds (``runs/closure_strip_vt.rst``), so this is the database that ``make signoff`` at ``aef1473`` should build, though no make has yet built it from a clean checkout.
+
+.. code-block:: text
+
+   eco vt: start setup -5.13 ps at SS, hold 4.73 ps at FF
+   eco vt: 8 cells swapped, setup -5.13 -> 3.94 ps at SS, hold 4.73 -> 4.73 ps at FF
+
+Own checks (``make signoff-checks``, on the hand-off's sign-off extraction):
+
+- ``make targets`` (exit 2, 1 failure): hold buffers 3.90%, SLVT 6,078 cells (4.9%), outline met, core_clk skew 65.6 ps at SS and 55.6 ps at FF, every offset within 11.9 ps at SS and FF, the other clocks' skew at most 54.9 ps; core_clk insertion 393.6 ps at SS, 308.7 ps at TT, 262.3 ps at FF (fail). ``make targets-bad``: each damaged copy fails for its own reason.
+- Scan shift simulation: 8 of 8 chains; the bad input fails. Reset X check: 815 passed; the bad input fails.
+
+Sign-off run (``signoff run signoff/kagera_orx.toml -j 12 --record``, started at 13:33). At the time of this record it had passed lock, size, placement, structure, design, crossings, equiv, bench, coverage, grid, LVS, electrical, parasitics, corners, slack (42 of 42), constrained, clocks (28 of 28), SDC and exceptions, and failed rebuilt, and was still running macros, power, IR, routing, DRC, gate-level simulation, mutants, RTL and goals. Slack reads setup and hold met at every corner in both modes.
+
+The rebuilt check failed as it must on this database: the committed views were those of run ``closure_strip``, and the new reroute moved the Liberty models' figures at the coefficient port by more than 1% (for example ``coef_ready`` setup 37.21 against 38.66 ps at SS), while the LEF is unchanged. The views in ``views/`` are now the ones that this run's hand-off built (``make handoff-views``), which a ``make signoff`` of this commit should build again.
