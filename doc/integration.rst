@@ -28,7 +28,7 @@ Views
      - one file for each mode
    * - LEF, Liberty
      - ``views/kagera_orx.lef``, ``views/kagera_orx_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - written by ``make handoff`` from the ECO database of run ``closure_strip``; built again from the signed-off database of run ``closure_strip_vt`` they are byte for byte the same. The Liberty models are of the functional mode
+     - written by ``make handoff`` from the final database of run ``eco_pin_stubs`` (the ECO reroute with its stub fix, commit ``aef1473``), which ``make signoff`` at that commit should build again; the LEF is the same as that of run ``closure_strip_vt``, and the Liberty figures at the coefficient port differ from it by a few picoseconds. The Liberty models are of the functional mode
 
 Outline
 -------

@@ -50,7 +50,7 @@ The other passed checks are lock, rebuilt (4 of 4 against the committed views of
    * - Routing
      - 892,236 um of wire, 1,327,513 vias, 0 router violations
 
-The run was not made by ``make signoff`` and read the hand-off views of run ``closure_strip``, which the rebuilt check found equal to the ones built from this database (LEF identical, Liberty within 1%). The views in ``views/`` are now the ones built from this database.
+The run was not made by ``make signoff`` and read the hand-off views of run ``closure_strip``, which the rebuilt check found equal to the ones built from this database (LEF identical, Liberty within 1%). Built from this database, the views were byte for byte those of run ``closure_strip``; ``views/`` now holds those of run ``eco_pin_stubs``.
 
 Own checks
 ----------
