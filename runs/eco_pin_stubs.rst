@@ -74,6 +74,12 @@ Own checks (``make signoff-checks``, on the hand-off's sign-off extraction):
 - ``make targets`` (exit 2, 1 failure): hold buffers 3.90%, SLVT 6,078 cells (4.9%), outline met, core_clk skew 65.6 ps at SS and 55.6 ps at FF, every offset within 11.9 ps at SS and FF, the other clocks' skew at most 54.9 ps; core_clk insertion 393.6 ps at SS, 308.7 ps at TT, 262.3 ps at FF (fail). ``make targets-bad``: each damaged copy fails for its own reason.
 - Scan shift simulation: 8 of 8 chains; the bad input fails. Reset X check: 815 passed; the bad input fails.
 
-Sign-off run (``signoff run signoff/kagera_orx.toml -j 12 --record``, started at 13:33). At the time of this record it had passed lock, size, placement, structure, design, crossings, equiv, bench, coverage, grid, LVS, electrical, parasitics, corners, slack (42 of 42), constrained, clocks (28 of 28), SDC and exceptions, and failed rebuilt, and was still running macros, power, IR, routing, DRC, gate-level simulation, mutants, RTL and goals. Slack reads setup and hold met at every corner in both modes.
+Sign-off run (``signoff run signoff/kagera_orx.toml -j 12 --record``, 13:33 to 14:34):
+
+.. code-block:: text
+
+   SIGNOFF FAIL kagera_orx (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+Setup +3.94 ps at SS and hold +4.73 ps at FF, met at every corner in both modes; port skew at most 39.0 ps; IR drop 2.69% at 102.73 mW; 123,564 placed cells; die 61,001.8 um2; slack, clocks, electrical, LVS, DRC, routing, gate-level simulation (24 of 24), mutants and the rest passed. With the views of this run committed, ``signoff run --only rebuilt`` passes 4 of 4, so on these views the run had no failed check; it is not a SIGNOFF PASS, since the full run read the older views. Its figures are in that clone's ``runs/signoff.csv``; the committed one holds run ``closure_strip_vt``'s.
 
 The rebuilt check failed as it must on this database: the committed views were those of run ``closure_strip``, and the new reroute moved the Liberty models' figures at the coefficient port by more than 1% (for example ``coef_ready`` setup 37.21 against 38.66 ps at SS), while the LEF is unchanged. The views in ``views/`` are now the ones that this run's hand-off built (``make handoff-views``), which a ``make signoff`` of this commit should build again.

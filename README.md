@@ -6,7 +6,7 @@ Kagera-ORX is the dual-band observation analyzer of a multiband base-station tra
 
 **Status: signed off on one database, not released.** `signoff run signoff/kagera_orx.toml --record` reads `SIGNOFF PASS kagera_orx: 29 passed` on the final database of run `closure_strip_vt` (record in `runs/closure_strip_vt.rst`): the ECO database of run `closure_strip` taken through the threshold-voltage ECO that now ends `make layout`, with setup +5.3 ps at SS and hold +4.1 ps at FF. Those stages and the sign-off steps were run by hand, not by one `make signoff`. A clean-checkout `make signoff` of commit `bc3c0b2` rebuilt the same database byte for byte up to the ECO's reroute and was stopped there, because the whole make takes about six hours, longer than a working session; so no release has been made. The project's own checks meet core_clk skew (65.6 ps at SS, 55.9 ps at FF), every scheduled offset (within 11.6 ps at SS and FF), hold buffers, SLVT share, outline, scan shift and the reset X check, and miss core_clk insertion (393.7 ps at SS against 350 ps). `signoff/pending` holds that miss and the other open items with their figures (below).
 
-The cause of the ECO reroute's DRT-1231 stops was found and fixed after that run (`runs/eco_pin_stubs.rst`): with it the same ECO database rerouted clean in one attempt, 30 minutes sooner, and its final database (run `eco_pin_stubs`, commit `aef1473`) meets setup (+3.9 ps at SS after the threshold-voltage ECO) and hold, and every own check but insertion (393.6 ps). Its full sign-off run was still running when this was written; rebuilt failed in it on the views of the earlier database, as it must. The hand-off views in `views/` come from that database, which `make signoff` at that commit should build again; with it, one `make signoff` is estimated at about five hours.
+The cause of the ECO reroute's DRT-1231 stops was found and fixed after that run (`runs/eco_pin_stubs.rst`): with it the same ECO database rerouted clean in one attempt, 30 minutes sooner, and its final database (run `eco_pin_stubs`, commit `aef1473`) meets setup (+3.9 ps at SS after the threshold-voltage ECO) and hold, and every own check but insertion (393.6 ps). Its full sign-off run read `SIGNOFF FAIL: 28 passed; failed: rebuilt`, the rebuilt check failing as it must on the views of the earlier database; with this run's views committed, `signoff run --only rebuilt` passes 4 of 4. The hand-off views in `views/` come from that database, which `make signoff` at that commit should build again; with it, one `make signoff` is estimated at about five hours.
 
 ## Targets and results
 
