@@ -202,14 +202,23 @@ Each run below went through the project's flow (``make synth``, ``make floorplan
      - SIGNOFF PASS, 29 checks passed; core_clk insertion 393.7 ps (miss of the project's own check), skew 65.6 ps at SS, every offset within 11.6 ps; 123,564 cells
 
    * - `eco_pin_stubs <eco_pin_stubs.rst>`_ (ECO reroute of the closure_strip ECO database with the kept stub nets freed first, at aef1473)
-     - ECO reroute, then threshold-voltage ECO and sign-off steps (see record)
-     - see record
-     -
-     -
+     - final database; full sign-off run (on the older views), hand-off, make targets, scan shift and reset X check
+     - +3.94 ps on the final database (sign-off, SS)
+     - 0
+     - +4.73 ps at FF
      - none
      - 0 router markers in one attempt of 43 min (two attempts, 73 min, in closure_strip); 95 nets freed for stubs
-     - DRT-1231 cause: kept wire ends on a gcell line on a pin's M2 bar away from its access point
+     - DRT-1231 cause: kept wire ends on a gcell line on a pin's M2 bar away from its access point; SIGNOFF FAIL, 28 passed, rebuilt failed on the older views
 
-The layout picture ``kagera_orx_final.png`` shows the final database of run ``closure_strip_vt`` (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
+   * - `release_1_0 <release_1_0.rst>`_ (release 1.0: make signoff from a fresh clone of 2fd4826, default threads, 4 h 32 min)
+     - final database; full sign-off run, hand-off, make targets, scan shift and reset X check
+     - +3.94 ps on the final database (sign-off, SS); -5.13 ps before the threshold-voltage ECO
+     - 0
+     - +4.73 ps at FF
+     - none
+     - base route 0 markers in 60 min; ECO reroute 0 markers in one attempt (36 min); sign-off DRC, routing and LVS pass
+     - SIGNOFF PASS, 29 checks passed; core_clk insertion 393.6 ps (miss of the project's own check), skew 65.6 ps at SS, every offset within 11.9 ps; 123,564 cells, hold buffers 3.90%
+
+The layout picture ``kagera_orx_final.png`` shows the final database of release 1.0 (run ``release_1_0``, the same picture as run ``closure_strip_vt``) (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
 
 ``kagera_orx_routed.png`` is the flow's own picture of the routed layout of run ``layout_first``, written by its final report.

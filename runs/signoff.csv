@@ -7,11 +7,11 @@ kagera_orx,core_area_um2,58829.3
 kagera_orx,die_area_um2,61001.8
 kagera_orx,excepted_endpoints,14504
 kagera_orx,exceptions,38
-kagera_orx,hold_slack_ns,0.004058
+kagera_orx,hold_slack_ns,0.004729
 kagera_orx,max_delays_ns,3
 kagera_orx,period_ns,1
-kagera_orx,power_mw,102.73
-kagera_orx,setup_slack_ns,0.005308
+kagera_orx,power_mw,102.729
+kagera_orx,setup_slack_ns,0.003943
 kagera_orx,synth_cells,114636
 kagera_orx,timed_endpoints,62074
-kagera_orx,wire_length_um,892236
+kagera_orx,wire_length_um,892238
