@@ -152,11 +152,11 @@ These findings came from the first full sign-off run (run ``layout_margin``) aga
      - The plan takes the tap chains to scale between SS and FF like the register tree. On the ECO database of run ``closure_release`` the register mean scaled by 0.661, the bank chains by about 0.635, the Gram macro's chain by 0.556 and the correlator group's chain by 0.575, so no size of a chain's last stage met both corners: the Gram macro stayed 18.9 ps off and the correlator group 29.2 ps.
      - medium
      - The ECO retunes each chain on the sign-off parasitics with three kinds of move: sizes of the last two stages, SLVT for the stages ahead of them, and one or two added SLVT stages that drive only the next one, which scale like the register mean (``flow/eco_clocks.tcl``, trials in ``runs/eco_chain_retune.rst``). The schedule itself is unchanged.
-     - The offset check of ``make targets`` at SS and FF on the final database (run ``closure_strip``: every offset within 11.6 ps) and the scheduled-offset table.
+     - The offset check of ``make targets`` at SS and FF on the final database (run ``release_1_0``: every offset within 11.9 ps) and the scheduled-offset table.
    * - 7
      - The ECO keeps the base route's wires of untouched nets. Some of them end in a stub of a few nanometres on a gcell line, on a pin shape that crosses the line, where a worker of the base route ended, while the pin's access points stand off the line. A worker of the reroute whose edge is that line takes the pin without an access point and stops the router with DRT-1231 (runs ``closure_margins``, ``closure_release`` and ``closure_strip``), and each stop cost a second attempt of 35 to 40 minutes.
      - medium
      - Before each reroute attempt, the nets with such a wire end are freed and keep their guides (``flow/eco_pin_stubs.tcl``, 95 nets on the ECO database of run ``closure_strip``).
-     - Run ``eco_pin_stubs``: the reroute of the ECO database of run ``closure_strip`` ends with 0 router markers in one attempt, and the router's marker count in the ECO route stage.
+     - Run ``eco_pin_stubs``: the reroute of the ECO database of run ``closure_strip`` ends with 0 router markers in one attempt; run ``release_1_0``: ``make signoff`` from a clean checkout reroutes in one attempt; the router's marker count in the ECO route stage.
 
 No architecture change has been adopted during closure. The strip repeaters and the chain stages that the ECO adds change how the planned tree and taps are built, not the clocking plan. The core_clk trunk of run ``cts_trunk`` stays switched off (``KAGERA_CLOCK_TRUNK = 0``) and no pipeline stage was added, so the plan has had no further review. Adopting either one first needs a review of the requirements and the plan by a reviewer new to the design, with its cases added to this table.

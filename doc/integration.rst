@@ -3,7 +3,7 @@ Kagera-ORX integration
 
 Kagera-ORX is one flat ASAP7 block, ``kagera_orx``, with 11 SRAM macros and four mutually asynchronous clocks. The chip places two copies, one for each observation receiver, beside the TX front end's row. This guide gives you what you need to place, power, clock and time the block on the chip. What the block does at its ports and registers is specified in :doc:`interface`.
 
-Figures that come from the layout name the run that measured them, each in a table with its run beside it. The clocks, offsets, power and views come from run ``closure_strip_vt``, whose database reads SIGNOFF PASS (layout at commit ``228cb3b``, threshold-voltage ECO at ``ff14ca0``, sign-off steps at ``bc3c0b2``), and the other layout figures from run ``layout_margin`` (commit ``35fcea3``, not signed off) until a later run measures them again. No release has been made: the sign-off of run ``closure_strip_vt`` was run by hand and not by one ``make signoff``. Positions of pins, macros and supply straps follow from the floorplan scripts and the fixed outline. They were read from the floorplan database of ``make floorplan`` at commit ``a5ad156``, the first commit with the outline fixed.
+Figures that come from the layout name the run that measured them, each in a table with its run beside it. The clocks, offsets, power and views come from release 1.0, run ``release_1_0``: one ``make signoff`` from a fresh clone of commit ``2fd4826``, which reads SIGNOFF PASS and misses only the project's own core_clk insertion target (see Open items). The other layout figures come from run ``layout_margin`` (commit ``35fcea3``, not signed off) until a later run measures them again. Positions of pins, macros and supply straps follow from the floorplan scripts and the fixed outline. They were read from the floorplan database of ``make floorplan`` at commit ``a5ad156``, the first commit with the outline fixed.
 
 Views
 -----
@@ -15,20 +15,20 @@ Views
      - Where
      - Note
    * - GDS
-     - ``build/flow/results/asap7/kagera_orx/eco/6_final.gds``
+     - ``build/handoff/kagera_orx.gds`` (``make handoff``), a copy of ``build/flow/results/asap7/kagera_orx/eco/6_final.gds``
      - the macros are black boxes, because the kit ships no layout for them
    * - Netlist
-     - ``build/flow/results/asap7/kagera_orx/eco/6_final.v``
+     - ``build/handoff/kagera_orx.v``, and ``kagera_orx.pg.v`` with supply pins
      - with scan stitched, clock tree and repair buffers
    * - Parasitics
-     - ``build/signoff/kagera_orx/parasitics/SS.spef``, ``FF.spef``
-     - written by the sign-off run
+     - ``build/handoff/kagera_orx_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the sign-off command's extraction
    * - Constraints
-     - ``constraints/kagera_orx.func.sdc``, ``constraints/kagera_orx.scan.sdc``
+     - ``constraints/kagera_orx.func.sdc``, ``constraints/kagera_orx.scan.sdc``; ``build/handoff/kagera_orx.func.sdc`` and ``kagera_orx.scan.sdc`` as written after the clock tree with propagated clocks
      - one file for each mode
    * - LEF, Liberty
      - ``views/kagera_orx.lef``, ``views/kagera_orx_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - written by ``make handoff`` from the final database of run ``eco_pin_stubs`` (the ECO reroute with its stub fix, commit ``aef1473``), which ``make signoff`` at that commit should build again; the LEF is the same as that of run ``closure_strip_vt``, and the Liberty figures at the coefficient port differ from it by a few picoseconds. The Liberty models are of the functional mode
+     - written by ``make handoff`` from the final database of run ``eco_pin_stubs`` and built again, byte for byte, by the release run, whose sign-off compares them (rebuilt, 4 of 4). The Liberty models are of the functional mode
 
 Outline
 -------
@@ -253,11 +253,11 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
    * - core_clk
      - north, x = 155.580 um
      - 1.0 ns
-     - 393.7 ps
-     - 308.8 ps
-     - 262.6 ps
-     - 65.6 ps, 55.9 ps
-     - ``closure_strip_vt``
+     - 393.6 ps
+     - 308.7 ps
+     - 262.3 ps
+     - 65.6 ps, 55.6 ps
+     - ``release_1_0``
    * - adc_clk
      - south, x = 4.140 um
      - 2.7127 ns
@@ -265,7 +265,7 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
      - 107.4 ps
      - 87.8 ps
      - 50.7 ps, 32.6 ps
-     - ``closure_strip_vt``
+     - ``release_1_0``
    * - tx_clk
      - south, x = 147.564 um
      - 2.0345 ns
@@ -273,17 +273,17 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
      - 105.5 ps
      - 85.4 ps
      - 49.1 ps, 29.7 ps
-     - ``closure_strip_vt``
+     - ``release_1_0``
    * - pclk
      - west, y = 104.364 um
      - 10.0 ns
-     - 232.4 ps
-     - 175.4 ps
-     - 145.7 ps
-     - 54.9 ps, 34.9 ps
-     - ``closure_strip_vt``
+     - 232.5 ps
+     - 175.5 ps
+     - 145.8 ps
+     - 54.9 ps, 35.0 ps
+     - ``release_1_0``
 
-Insertion is the latest clock arrival at a register, measured from the port midway between the early and the late path, and skew is the spread of arrivals over a domain's registers outside the scheduled sinks, both with the sign-off parasitics (``make targets`` on the final database of run ``closure_strip_vt``). The specification limits are 350 ps of insertion, to match the TX front end's tree, and 80 ps of skew. core_clk meets skew and misses insertion: its registers arrive from 328.2 to 393.7 ps at SS around a mean of 357.9 ps, 233.3 ps at FF (see Open items). Balance a neighbour's tree against that mean, not the latest register.
+Insertion is the latest clock arrival at a register, measured from the port midway between the early and the late path, and skew is the spread of arrivals over a domain's registers outside the scheduled sinks, both with the sign-off parasitics (``make targets`` on the final database of run ``release_1_0``). The specification limits are 350 ps of insertion, to match the TX front end's tree, and 80 ps of skew. core_clk meets skew and misses insertion: its registers arrive from 328.0 to 393.6 ps at SS around a mean of 357.6 ps, 233.1 ps at FF (see Open items). Balance a neighbour's tree against that mean, not the latest register.
 
 The clock pins of the 11 macros are scheduled early on purpose. Each offset, the path it serves and its achieved arrival at SS and FF are listed in :doc:`Scheduled clock offsets <offsets>`. These sinks are excluded from the skew figures above.
 
@@ -427,24 +427,24 @@ Power and IR drop
    * - Power
      - 102.7 mW
      -
-     - ``closure_strip_vt`` (sign-off)
+     - ``release_1_0`` (sign-off)
    * - Static IR drop, VDD
-     - 2.70%
+     - 2.69%
      - 3%
-     - ``closure_strip_vt`` (sign-off)
+     - ``release_1_0`` (sign-off)
    * - Static IR drop, VSS
      - 1.46%
      - 3%
-     - ``closure_strip_vt`` (sign-off)
+     - ``release_1_0`` (sign-off)
 
 The standard cells switch with the activity of the testbench's workload run (``+test=workload``, continuous captures with both streams running), which :doc:`verification` names as the source of the power figures. The macros are taken at the specification's 3 mW for each 256x128 macro and 1 mW for the Gram macro. The record gives the power as one total, without its corner or a split by domain.
 
-The drop is static, at SS (0.63 V), and is the block's own drop. The chip's drop from the bumps to the block's M9 pins adds to it, because drops in a hierarchy add, so leave room for the block's 2.70% in the budget of the chip's grid. The block's worst VDD point is a clock buffer above the macro row at (255.96, 103.41) um (17 mV).
+The drop is static, at SS (0.63 V), and is the block's own drop. The chip's drop from the bumps to the block's M9 pins adds to it, because drops in a hierarchy add, so leave room for the block's 2.69% in the budget of the chip's grid. The block's worst VDD point is a clock buffer above the macro row at (255.96, 103.41) um (17 mV).
 
 Open items
 ----------
 
-Sign-off passes on the database of run ``closure_strip_vt``, and no release has been made. The items below are the project's own misses, held in ``signoff/pending`` with their figures, as is one mutant survivor of the testbench that changes no output.
+Sign-off passes on release 1.0 (run ``release_1_0``). The items below are the project's own misses, held in ``signoff/pending`` with their figures, as is one mutant survivor of the testbench that changes no output.
 
 .. list-table::
    :header-rows: 1
@@ -454,14 +454,10 @@ Sign-off passes on the database of run ``closure_strip_vt``, and no release has 
      - Run
      - Note
    * - core_clk insertion
-     - 393.7 ps at SS against 350 ps, register mean 357.9 ps
-     - ``closure_strip_vt``
+     - 393.6 ps at SS against 350 ps, register mean 357.6 ps
+     - ``release_1_0``
      - up to 44 ps later than the specified match to the neighbour's tree, so time the coefficient stream with the block's own timing views
-   * - ECO route
-     - 0 router markers after two attempts
-     - ``closure_strip``
-     - the first attempt stopped on a pin without access point (DRT-1231); the cause is fixed in the flow and the same database then rerouted in one attempt (run ``eco_pin_stubs``)
    * - Size
      - 123,564 placed standard cells (17,067 um2) and 11 macros against about 48,000 placed instances
-     - ``closure_strip_vt``
+     - ``release_1_0``
      - the outline is fixed, so the die does not change

@@ -4,35 +4,33 @@ Kagera-ORX is the dual-band observation analyzer of a multiband base-station tra
 
 ![Routed layout](runs/kagera_orx_final.png)
 
-**Status: signed off on one database, not released.** `signoff run signoff/kagera_orx.toml --record` reads `SIGNOFF PASS kagera_orx: 29 passed` on the final database of run `closure_strip_vt` (record in `runs/closure_strip_vt.rst`): the ECO database of run `closure_strip` taken through the threshold-voltage ECO that now ends `make layout`, with setup +5.3 ps at SS and hold +4.1 ps at FF. Those stages and the sign-off steps were run by hand, not by one `make signoff`. A clean-checkout `make signoff` of commit `bc3c0b2` rebuilt the same database byte for byte up to the ECO's reroute and was stopped there, because the whole make takes about six hours, longer than a working session; so no release has been made. The project's own checks meet core_clk skew (65.6 ps at SS, 55.9 ps at FF), every scheduled offset (within 11.6 ps at SS and FF), hold buffers, SLVT share, outline, scan shift and the reset X check, and miss core_clk insertion (393.7 ps at SS against 350 ps). `signoff/pending` holds that miss and the other open items with their figures (below).
-
-The cause of the ECO reroute's DRT-1231 stops was found and fixed after that run (`runs/eco_pin_stubs.rst`): with it the same ECO database rerouted clean in one attempt, 30 minutes sooner, and its final database (run `eco_pin_stubs`, commit `aef1473`) meets setup (+3.9 ps at SS after the threshold-voltage ECO) and hold, and every own check but insertion (393.6 ps). Its full sign-off run read `SIGNOFF FAIL: 28 passed; failed: rebuilt`, the rebuilt check failing as it must on the views of the earlier database; with this run's views committed, `signoff run --only rebuilt` passes 4 of 4. The hand-off views in `views/` come from that database, which `make signoff` at that commit should build again; with it, one `make signoff` is estimated at about five hours.
+**Status: release 1.0 (commit `2fd4826`), SIGNOFF PASS, not signed off in full.** One `make signoff` from a fresh clone of `2fd4826` with an empty build folder (run `release_1_0`, `runs/release_1_0.rst`, 4 h 32 min at the default threads) built the block to GDS, ECOs included, and read `SIGNOFF PASS kagera_orx: 29 passed` with setup +3.94 ps at SS and hold +4.73 ps at FF. The project's own checks on that database meet core_clk skew (65.6 ps at SS, 55.6 ps at FF), every scheduled offset (within 11.9 ps of its schedule at SS and FF), hold buffers, SLVT share, outline, scan shift and the reset X check, and miss core_clk insertion (393.6 ps at SS against 350 ps), so `make signoff` ends with that failure and the block is not signed off in full. The miss has had six attempts and stays in `signoff/pending` with its best figure and cause, and the release goes on from this database, as do the hand-off views in `views/`, `doc/offsets.rst` and the figures below.
 
 ## Targets and results
 
-Figures come from the run named beside them (records in `runs/`), on its final (ECO) database with the sign-off parasitics unless a row says otherwise. The macros have typical-only Liberty, so timing through them is an estimate. The database of run `closure_strip_vt` comes from the layout stages at commit `228cb3b` and the threshold-voltage ECO at `ff14ca0`; `bc3c0b2` is the commit of its sign-off steps, and `make layout` at that commit rebuilt the same ECO database (`runs/closure_strip_vt.rst`).
+Figures come from the run named beside them (records in `runs/`), on its final (ECO) database with the sign-off parasitics unless a row says otherwise. The macros have typical-only Liberty, so timing through them is an estimate. Run `release_1_0` is the clean-checkout `make signoff` of commit `2fd4826`, release 1.0.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 3% uncertainty | met | setup +5.3 ps at SS (u_ingest.u_core.ref_count[8] to cap_count[10]), +205.2 ps at TT, +280.4 ps at FF; hold +4.1 ps at FF, met in both modes at every corner; the ECO database before the threshold-voltage ECO read -4.9 ps (`closure_strip`) | `closure_strip_vt`, `bc3c0b2` |
-| adc_clk, tx_clk, pclk | met | met at every corner | `closure_strip_vt`, `bc3c0b2` |
-| Port budgets and skew at port registers | sign-off's port skew limit of 50 ps | core_clk 24.1 ps at SS, other clocks at most 39.0 ps (70.9 ps at the coefficient output in `closure_release`) | `closure_strip_vt`, `bc3c0b2` |
-| core_clk skew outside scheduled sinks | 80 ps | 65.6 ps at SS, 55.9 ps at FF | `closure_strip_vt` (`make targets`), `bc3c0b2` |
-| adc_clk, tx_clk, pclk skew | 80 ps | at most 54.9 ps at SS and 34.9 ps at FF | `closure_strip_vt` (`make targets`), `bc3c0b2` |
-| Insertion delay | 350 ps | core_clk 393.7 ps at SS (miss), 308.8 ps at TT, 262.6 ps at FF, with the register mean at 357.9 ps at SS; adc_clk, tx_clk and pclk at most 232.4 ps at SS. Best routed: 391.0 ps at SS (`layout_margin`); a trunk trial reached 342.5 ps at the clock-tree stage (`cts_trunk`, not adopted) | `closure_strip_vt` (`make targets`), `bc3c0b2` |
-| Scheduled offsets (SRAM -80 ps SS / -58 ps FF, correlator reference -40 / -29 ps) | within 15 ps, at most 150 ps | every offset within 11.6 ps at SS and FF (ten banks within 6.8 ps, Gram macro 11.6 ps, correlator group 11.6 ps); table in `doc/offsets.rst` | `closure_strip_vt` (`make targets`, `make offsets-table`), `bc3c0b2` |
-| Hold-buffer area | under 10% of cell area | 3.90% (9,106 buffers, 665.8 um2) | `closure_strip_vt` (`make targets`), `bc3c0b2` |
-| SLVT share | at most 32% of cells | 4.9% (6,078 cells) | `closure_strip_vt` (`make targets`), `bc3c0b2` |
-| Outline | 1.6:1 at 52% starting utilization, die 60,950 to 61,050 um2 | core 306.88 x 191.70 um (1.601), die 311.20 x 196.02 um (61,002 um2, sign-off's goal met), 52.1% at the floorplan | `closure_strip_vt` (`make targets`), `bc3c0b2` |
-| Slew, capacitance, fanout | Liberty limits | met at every corner in both modes; clock slew 57.3 ps | `closure_strip_vt`, `bc3c0b2` |
-| Routing | no signal above M7, DRC clean | base route 0 markers; ECO reroute 0 markers on its second attempt after one DRT-1231 stop (`closure_strip`); sign-off DRC, routing and LVS pass | `closure_strip_vt`, `bc3c0b2` |
-| Static IR drop | 3% | 2.70% on VDD, 1.46% on VSS at 102.7 mW | `closure_strip_vt`, `bc3c0b2` |
-| Placed instances | about 48,000 | 123,564 standard cells (17,067 um2) and 11 macros; the plan's size table gives each unit's cause | `closure_strip_vt` (`make targets`), `bc3c0b2` |
-| Synthesized cells | at most 144,000 (1.5 x 96,000) | 114,636 | `closure_release`, `4a3eed3` |
+| core_clk at SS, 5% OCV, 3% uncertainty | met | setup +3.94 ps at SS (u_ingest.u_core.ref_count[8] to cap_count[10]), +204.1 ps at TT, +278.8 ps at FF; hold +4.73 ps at FF, met in both modes at every corner; the ECO database before the threshold-voltage ECO read -5.13 ps | `release_1_0`, `2fd4826` |
+| adc_clk, tx_clk, pclk | met | met at every corner | `release_1_0`, `2fd4826` |
+| Port budgets and skew at port registers | sign-off's port skew limit of 50 ps | core_clk 22.5 ps at SS, other clocks at most 39.0 ps (70.9 ps at the coefficient output in `closure_release`) | `release_1_0`, `2fd4826` |
+| core_clk skew outside scheduled sinks | 80 ps | 65.6 ps at SS, 55.6 ps at FF | `release_1_0` (`make targets`), `2fd4826` |
+| adc_clk, tx_clk, pclk skew | 80 ps | at most 54.9 ps at SS and 35.0 ps at FF | `release_1_0` (`make targets`), `2fd4826` |
+| Insertion delay | 350 ps | core_clk 393.6 ps at SS (miss), 308.7 ps at TT, 262.3 ps at FF, with the register mean at 357.6 ps at SS; adc_clk, tx_clk and pclk at most 232.5 ps at SS. Best routed: 391.0 ps at SS (`layout_margin`); a trunk trial reached 342.5 ps at the clock-tree stage (`cts_trunk`, not adopted) | `release_1_0` (`make targets`), `2fd4826` |
+| Scheduled offsets (SRAM -80 ps SS / -58 ps FF, correlator reference -40 / -29 ps) | within 15 ps, at most 150 ps | every offset within 11.9 ps at SS and FF (ten banks within 6.5 ps, Gram macro 11.8 ps, correlator group 11.9 ps); table in `doc/offsets.rst` | `release_1_0` (`make targets`, `make offsets-table`), `2fd4826` |
+| Hold-buffer area | under 10% of cell area | 3.90% (9,106 buffers, 665.8 um2) | `release_1_0` (`make targets`), `2fd4826` |
+| SLVT share | at most 32% of cells | 4.9% (6,078 cells) | `release_1_0` (`make targets`), `2fd4826` |
+| Outline | 1.6:1 at 52% starting utilization, die 60,950 to 61,050 um2 | core 306.88 x 191.70 um (1.601), die 311.20 x 196.02 um (61,002 um2, sign-off's goal met), 52.1% at the floorplan | `release_1_0` (`make targets`), `2fd4826` |
+| Slew, capacitance, fanout | Liberty limits | met at every corner in both modes; clock slew 57.3 ps | `release_1_0`, `2fd4826` |
+| Routing | no signal above M7, DRC clean | base route 0 markers; ECO reroute 0 markers in one attempt; sign-off DRC, routing and LVS pass | `release_1_0`, `2fd4826` |
+| Static IR drop | 3% | 2.69% on VDD, 1.46% on VSS at 102.7 mW | `release_1_0`, `2fd4826` |
+| Placed instances | about 48,000 | 123,564 standard cells (17,067 um2) and 11 macros; the plan's size table gives each unit's cause | `release_1_0`, `2fd4826` |
+| Synthesized cells | at most 144,000 (1.5 x 96,000) | 114,636 | `release_1_0`, `2fd4826` |
 | GRAM_COLUMNS | 2 to 6, nearest 48,000 placed | 2 | `runs/place_gram4.rst` |
 | Cycles per capture x columns | at most 330,000 | 135,151 x 2 = 270,302 (six columns: 313,386) | bench `test=workload`, `runs/throughput.rst` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | `make ci` |
-| Scan shift, reset X check | every chain, no unknown control output | 8 of 8 chains shift; 815 checks pass; each fails on its bad input | `closure_strip_vt`, `bc3c0b2` |
+| Scan shift, reset X check | every chain, no unknown control output | 8 of 8 chains shift; 815 checks pass; each fails on its bad input | `release_1_0`, `2fd4826` |
 
 The outline is frozen: the floorplan takes a core of 306.88 x 191.70 um and a die of 311.20 x 196.02 um (61,002 um2) as fixed numbers, so an RTL change moves utilization and not the die.
 
@@ -65,9 +63,9 @@ This runs two branches side by side, and each line of output is labelled `[funct
 
 Three checks read a global placement differently from a legal one. The keep-out is held by the rows, so no placement row may lie within 1 um of a macro, and the cells inside a halo are counted and marked as skipped, because only detailed placement puts every cell on a row (449 such cells after global placement, none after detailed placement). Utilization is measured after the timing repair of global placement and before the resizer stage, at 51.4% against 51.5% after detailed placement (limit 72%). The supply check first applies the block's own global-connect rules in memory, because the flow connects the 5,930 buffers of global placement only after detailed placement, so a supply pin that the rules miss still fails. The early run judges taps on the cells that lie on a row (107,741 of 108,165). `make check-floorplan` and `make check-placed` still read `3_place.odb` with every check, and read the global placement with `CHECK_PLACEMENT=global`.
 
-A fresh clone of commit `eaeb5b0` passed `.ci/run` in 23.8 minutes with `FLOW_CORES=4 BENCH_CORES=4`, on this machine while other flows ran (load average 11 to 15 on 15 cores), so the time is an upper bound. The flow branch was the longer one, and global placement alone took 13.6 minutes of it. The resizer and detailed placement that CI now leaves out took 2.4 minutes at 4 threads on the same global placement, so most of the gain over the serial CI through detailed placement (about 40 minutes in run `place_gram2_timing`) comes from the two branches.
+A fresh clone of commit `eaeb5b0` passed `.ci/run` in 23.8 minutes with `FLOW_CORES=4 BENCH_CORES=4`, on this machine while other flows ran (load average 11 to 15 on 15 cores), so the time is an upper bound; at commit `2fd4826` it took 22.7 minutes. The flow branch was the longer one, and global placement alone took 13.6 minutes of it. The resizer and detailed placement that CI now leaves out took 2.4 minutes at 4 threads on the same global placement, so most of the gain over the serial CI through detailed placement (about 40 minutes in run `place_gram2_timing`) comes from the two branches.
 
-`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run beside it too, on the hand-off's sign-off extraction of the same final database (`make targets`, and `make targets-bad` on its damaged copies, which include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), repairs clock slew, pulls in the latest core_clk registers while skew is over 70 ps, retunes the scheduled clock chains (sizes of the last two stages, SLVT ahead of them, and up to two added stages for a chain still more than 10 ps off), repairs slew on the placement estimate, sizes the drivers of signal nets over 300 ps on those parasitics, and repairs setup (sizing only, 12 ps margin) and hold (6 ps margin) with the constraints read again. It then legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process. Each attempt first frees the kept nets whose wire ends on a gcell line on one of their pins away from its access points, the cause of the reroute's DRT-1231 stops (`flow/eco_pin_stubs.tcl`, `runs/eco_pin_stubs.rst`); a pin that the router still names without access point has the wires around it freed for the next attempt, up to three, and the stage fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. Last, `make eco-vt-parasitics eco-vt` extracts that database, moves the cells of paths under 3 ps of setup at SS to a faster threshold voltage (footprints and wires unchanged, hold at FF kept), and writes the final database and GDS again. The back-end stages run at 12 threads (`BACKEND_CORES`). In run `closure_strip` the back-end stages took 3 h 39 min up to the ECO's GDS (clock tree 17.7 min at 4 threads, global route 26.6, detailed route 63.3, final report 8.4, sign-off extraction 7.3, ECO 16.1, ECO reroute 73.3 in two attempts, ECO final report 5.9), so with synthesis and placement (23.7 minutes in run `closure_release`) the layout takes about four hours. The threshold-voltage ECO adds about 20 minutes, of which its own step took 5 minutes at 2 threads on that run's database. The sign-off steps that follow took 61 minutes in that run when run side by side (the full sign-off run at 11 threads, the hand-off 25 minutes at 2, the scan shift simulation 12 minutes), so one `make signoff`, which runs the hand-off and then the sign-off run with the own checks beside it, takes five and a half to six hours. The clean-checkout run of `bc3c0b2` (`runs/closure_strip_vt.rst`) reached its ECO database in 3 h 20 min, beside other work.
+`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run beside it too, on the hand-off's sign-off extraction of the same final database (`make targets`, and `make targets-bad` on its damaged copies, which include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), repairs clock slew, pulls in the latest core_clk registers while skew is over 70 ps, retunes the scheduled clock chains (sizes of the last two stages, SLVT ahead of them, and up to two added stages for a chain still more than 10 ps off), repairs slew on the placement estimate, sizes the drivers of signal nets over 300 ps on those parasitics, and repairs setup (sizing only, 12 ps margin) and hold (6 ps margin) with the constraints read again. It then legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process. Each attempt first frees the kept nets whose wire ends on a gcell line on one of their pins away from its access points, the cause of the reroute's DRT-1231 stops (`flow/eco_pin_stubs.tcl`, `runs/eco_pin_stubs.rst`); a pin that the router still names without access point has the wires around it freed for the next attempt, up to three, and the stage fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. Last, `make eco-vt-parasitics eco-vt` extracts that database, moves the cells of paths under 3 ps of setup at SS to a faster threshold voltage (footprints and wires unchanged, hold at FF kept), and writes the final database and GDS again. The back-end stages run at 12 threads (`BACKEND_CORES`). In the release run (`runs/release_1_0.rst`, a fresh clone with nothing else on the machine) synthesis took 5.0 minutes, floorplan and placement 17.6, the clock tree 15.0, global route 25.4, detailed route 59.7, the final report and GDS 7.1, the ECO with its extraction 17.8, the ECO reroute 36.3 in one attempt, and the ECO's GDS with the threshold-voltage ECO 18.2, so `make layout` took 3 h 22 min. The hand-off then took 14.8 minutes and the sign-off run 55.2, with the own checks beside it, so one `make signoff` took 4 h 32 min.
 
 `make handoff` writes the hand-off views of the final database into `build/handoff/`: GDS, the netlist with and without supply pins, the abstract LEF, Liberty models at SS, TT and FF in the functional mode (each corner in an OpenROAD session of its own, from the functional SDC without driving cells), SPEF at each corner from sign-off's extraction, and the SDC of both modes. `make handoff-views` copies the LEF and the three Liberty models into `views/`, and sign-off's rebuilt check compares those with the ones just built.
 
@@ -77,8 +75,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
 
 ## Verification
 
-The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/verification.rst`) was written from the specification and checks the engine's results bit for bit against the reference model. All twelve runs pass on the RTL, coverage reaches 99.7% of lines and 98.8% of branches, and the sign-off mutant check passes its bars (29 of 30 and 20 of 20 caught at `df45347`, the survivor changing no output). All 24 gate-level runs pass on both netlists (run `layout_margin`). Each engine unit also has a unit test against its model under `tests/unit/`. The reset X check (`make xcheck`) and the scan shift simulation through all eight chains (`make scan-sim`) pass on the signed-off database of run `closure_strip_vt` (815 checks, 8 of 8 chains), and each fails on its bad input. The clock, cell and outline target check (`make targets`) and the offset table fail on their damaged copies as they must (`make targets-bad`, run `closure_strip_vt`).
+The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/verification.rst`) was written from the specification and checks the engine's results bit for bit against the reference model. All twelve runs pass on the RTL, coverage reaches 99.7% of lines and 98.8% of branches, and the sign-off mutant check passes its bars (29 of 30 and 20 of 20 caught at `df45347`, the survivor changing no output). All 24 gate-level runs pass on both netlists of release 1.0 (run `release_1_0`). Each engine unit also has a unit test against its model under `tests/unit/`. The reset X check (`make xcheck`) and the scan shift simulation through all eight chains (`make scan-sim`) pass on the final database of release 1.0 (run `release_1_0`: 815 checks, 8 of 8 chains), and each fails on its bad input. The clock, cell and outline target check (`make targets`) and the offset table fail on their damaged copies as they must (`make targets-bad`, run `release_1_0`).
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure. Sign-off has no open check on the database of run `closure_strip_vt`; the rows left are the project's own. core_clk insertion is 393.7 ps at SS against 350 ps, with the register mean at 357.9 ps, so it is the tree as a whole and not one branch; the plan's attempts and their best figures are in the pending row. The placed size stays about 2.5 times the estimate of 48,000 instances, for the reasons in the plan's size table. One mutant survivor changes no output. The ECO's reroute needed a second attempt after a DRT-1231 stop in runs `closure_release` and `closure_strip`; the cause is found, and with its fix the reroute of the ECO database of run `closure_strip` ended clean in one attempt, 30 minutes sooner (run `eco_pin_stubs`), but no `make signoff` has gone through it yet. No release has been made: that database's sign-off steps were run by hand, and one `make signoff` from a clean checkout, about six hours, has not yet run to its end.
+Every open item stands in `signoff/pending` with its figure. Sign-off has no open check on release 1.0; the rows left are the project's own. core_clk insertion is 393.6 ps at SS against 350 ps, with the register mean at 357.6 ps, so it is the tree as a whole and not one branch; the six attempts and their best figures are in the pending row, and it is the reason the block is not signed off in full. The placed size stays about 2.5 times the estimate of 48,000 instances, for the reasons in the plan's size table. One mutant survivor changes no output. The ECO reroute's DRT-1231 stops of earlier runs are fixed (`runs/eco_pin_stubs.rst`), and the release run rerouted in one attempt.
