@@ -134,4 +134,9 @@ After the run, ``make offsets-table`` wrote ``doc/offsets.rst`` from this databa
 Not run
 -------
 
-``make ci`` was not run on this clone; CI runs it on every landing. ``make handoff`` was not run again after ``make signoff``, since ``make signoff`` runs it ahead of the sign-off run.
+``make handoff`` run again in the clone after ``make signoff``, as a user would, took 8.2 minutes (19:36 to 19:44, the extraction being up to date) and wrote the GDS, both netlists, the LEF, the three Liberty models, the three SPEF files and both SDC files; the LEF and Liberty models are again byte for byte those in ``views/``.
+
+Not run
+-------
+
+``make ci`` was not run on this clone; CI runs it on every landing of main.
