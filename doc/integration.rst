@@ -47,7 +47,7 @@ The outline was fixed with the RTL, so a later change of the logic moves the uti
    * - Core aspect
      - 1.601
    * - Starting utilization (cells, taps and macros)
-     - 51.9% (run ``layout_margin``, ``make targets``)
+     - 52.1% (run ``release_1_0``, ``make targets``)
 
 The core leaves a margin of 2.16 um on every side. No signal pin lies on the east edge.
 
@@ -408,9 +408,9 @@ The block has full scan in eight chains, each in one clock domain. The 128 synch
      - pclk
      - 551
 
-The lengths were counted on the floorplan database at commit ``a5ad156``, whose netlist is the one of run ``layout_margin`` (113,627 cells), by the domain rule of ``flow/scan_stitch.tcl``. Later stages add no scan flops. The record of run ``layout_margin`` says that all eight chains shift correctly but does not list their lengths.
+The lengths and inversions were traced through the final netlist of release 1.0 by ``make scan-sim`` (run ``release_1_0``), which then measured each length by shifting: chains 0 to 3 and 5 do not invert the shifted data, and chains 4, 6 and 7 invert it. They equal the counts on the floorplan database at commit ``a5ad156`` by the domain rule of ``flow/scan_stitch.tcl``, since later stages add no scan flops.
 
-To shift, hold test_mode and scan_en high, hold every reset port high (released), and run all four clocks at 100 MHz. scan_en opens every clock gate, and test_mode bypasses the reset synchronizers. Each scan_in bit is sampled on the rising edge of its chain's clock, and scan_out changes after that edge. The scan flop (SDFH) has only an inverted output, so a chain inverts the shifted data once for each flop and each inverter along it. Take the inversion of each chain from the netlist. ``make scan-sim`` shifts a random pattern through all eight chains of a database and checks every bit against the traced length and inversion.
+To shift, hold test_mode and scan_en high, hold every reset port high (released), and run all four clocks at 100 MHz. scan_en opens every clock gate, and test_mode bypasses the reset synchronizers. Each scan_in bit is sampled on the rising edge of its chain's clock, and scan_out changes after that edge. The scan flop (SDFH) has only an inverted output, so a chain inverts the shifted data once for each flop and each inverter along it. The inversion of each chain is given above. ``make scan-sim`` shifts a random pattern through all eight chains of a database and checks every bit against the traced length and inversion.
 
 Only shift is specified and timed. Capture cycles with scan_en low are not constrained in the block's SDC.
 
