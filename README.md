@@ -63,7 +63,7 @@ This runs two branches side by side, and each line of output is labelled `[funct
 
 Three checks read a global placement differently from a legal one. The keep-out is held by the rows, so no placement row may lie within 1 um of a macro, and the cells inside a halo are counted and marked as skipped, because only detailed placement puts every cell on a row (449 such cells after global placement, none after detailed placement). Utilization is measured after the timing repair of global placement and before the resizer stage, at 51.4% against 51.5% after detailed placement (limit 72%). The supply check first applies the block's own global-connect rules in memory, because the flow connects the 5,930 buffers of global placement only after detailed placement, so a supply pin that the rules miss still fails. The early run judges taps on the cells that lie on a row (107,741 of 108,165). `make check-floorplan` and `make check-placed` still read `3_place.odb` with every check, and read the global placement with `CHECK_PLACEMENT=global`.
 
-A fresh clone of commit `eaeb5b0` passed `.ci/run` in 23.8 minutes with `FLOW_CORES=4 BENCH_CORES=4`, on this machine while other flows ran (load average 11 to 15 on 15 cores), so the time is an upper bound; at commit `2fd4826` it took 22.7 minutes. The flow branch was the longer one, and global placement alone took 13.6 minutes of it. The resizer and detailed placement that CI now leaves out took 2.4 minutes at 4 threads on the same global placement, so most of the gain over the serial CI through detailed placement (about 40 minutes in run `place_gram2_timing`) comes from the two branches.
+A fresh clone of commit `eaeb5b0` passed `.ci/run` in 23.8 minutes with `FLOW_CORES=4 BENCH_CORES=4`, on this machine while other flows ran (load average 11 to 15 on 15 cores), so the time is an upper bound; at commit `2fd4826` it took 22.7 minutes, and a fresh clone of `b717db6` passed it in 23.1 minutes (19:44:31 to 20:07:37) with nothing else on the machine. The flow branch was the longer one, and global placement alone took 13.6 minutes of it. The resizer and detailed placement that CI now leaves out took 2.4 minutes at 4 threads on the same global placement, so most of the gain over the serial CI through detailed placement (about 40 minutes in run `place_gram2_timing`) comes from the two branches.
 
 `make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run beside it too, on the hand-off's sign-off extraction of the same final database (`make targets`, and `make targets-bad` on its damaged copies, which include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), repairs clock slew, pulls in the latest core_clk registers while skew is over 70 ps, retunes the scheduled clock chains (sizes of the last two stages, SLVT ahead of them, and up to two added stages for a chain still more than 10 ps off), repairs slew on the placement estimate, sizes the drivers of signal nets over 300 ps on those parasitics, and repairs setup (sizing only, 12 ps margin) and hold (6 ps margin) with the constraints read again. It then legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process. Each attempt first frees the kept nets whose wire ends on a gcell line on one of their pins away from its access points, the cause of the reroute's DRT-1231 stops (`flow/eco_pin_stubs.tcl`, `runs/eco_pin_stubs.rst`); a pin that the router still names without access point has the wires around it freed for the next attempt, up to three, and the stage fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. Last, `make eco-vt-parasitics eco-vt` extracts that database, moves the cells of paths under 3 ps of setup at SS to a faster threshold voltage (footprints and wires unchanged, hold at FF kept), and writes the final database and GDS again. The back-end stages run at 12 threads (`BACKEND_CORES`). In the release run (`runs/release_1_0.rst`, a fresh clone with nothing else on the machine) synthesis took 5.0 minutes, floorplan and placement 17.6, the clock tree 15.0, global route 25.4, detailed route 59.7, the final report and GDS 7.1, the ECO with its extraction 17.8, the ECO reroute 36.3 in one attempt, and the ECO's GDS with the threshold-voltage ECO 18.2, so `make layout` took 3 h 22 min. The hand-off then took 14.8 minutes and the sign-off run 55.2, with the own checks beside it, so one `make signoff` took 4 h 32 min.
 
