@@ -131,8 +131,8 @@ core_clk insertion stays in ``signoff/pending`` with its attempts. The row ``eco
 
 After the run, ``make offsets-table`` wrote ``doc/offsets.rst`` from this database and the hand-off's extraction, and ``flow/layout_image.py`` the picture ``kagera_orx_final.png``, which is the same file as the one of run ``closure_strip_vt`` (the threshold-voltage ECO and the reroute move no cell). The hand-off views that this run built are byte for byte those in ``views/``.
 
-Not run
--------
+Hand-off after sign-off
+-----------------------
 
 ``make handoff`` run again in the clone after ``make signoff``, as a user would, took 8.2 minutes (19:36 to 19:44, the extraction being up to date) and wrote the GDS, both netlists, the LEF, the three Liberty models, the three SPEF files and both SDC files; the LEF and Liberty models are again byte for byte those in ``views/``.
 
