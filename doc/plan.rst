@@ -347,22 +347,52 @@ The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps every 12.5 um, a
 Clock trees and scheduled offsets
 ---------------------------------
 
-core_clk is built by the tool's tree builder with designed settings: clock wiring on M5 to M7 with its own wire RC and double-width, double-spacing rules, a chosen root buffer and cluster size. Regular insertion is planned at 250 ps at SS (limit 350 ps) and skew at 60 ps within each domain outside scheduled sinks (limit 80 ps). Yosys adds register-level clock gates only for enables of eight flops or more.
+core_clk has a trunk of its own from the port to 18 taps, and the tool's tree builder builds the two or three levels below each tap with designed settings (``flow/clock_trunk.tcl``). A root BUFx24 under the port at the middle of the north edge drives an 85 um spine to a centre BUFx16f at the centroid of the tree's sinks, and two levels of four BUFx16f branches lead to 16 taps. The sinks are grouped around the taps so that each group stays compact and holds at most 1.25 times the mean count. The south strip's sinks (252 of the 1,781 tree sinks of the release placement) hang on the centre net through two crossing drivers, each a BUFx16f just north of the macro row above its half of the strip, which drives the 84 um crossing to two taps in the strip. The crossing thus takes the place of a level-1 branch, the strip's sinks pass as many trunk stages as every other sink, and no group reaches across the row. A group that holds sinks beside the row (in a channel or a side margin) and sinks above it hands the first to a tap of their own on the same branch, so that no tap's tree reaches down beside the row. The trunk's buffers are SLVT, and its nets carry double width and double spacing on M6 and M7. Regular insertion is planned at 300 ps at SS (limit 350 ps) and skew at 60 ps within each domain outside scheduled sinks (limit 80 ps). Yosys adds register-level clock gates only for enables of eight flops or more.
+
+The global router applies one layer range to every non-leaf clock net, that is every clock net that ends at no register, gate or macro clock pin. That range is M6 to M7, so the trunk, the tool's branches and the SRAM chains route there together. Leaf clock nets route on the signal layers, mostly M2 and M3. The clock-tree stage estimates non-leaf nets with the M6 and M7 RC, and the placement estimate gives every leaf net the signal RC. On the routed database of run ``release_1_0``, with the earlier range of M5 to M7, the non-leaf nets had 10,096 um of wire (42% on M4, 43% on M5) and the leaf nets 21,749 um (47% on M2, 46% on M3), as ``make clock-layers`` reports.
 
 Offsets are scheduled on two kinds of path, each at most 150 ps, with a value at SS and one at FF, met within 15 ps at both:
 
 - SRAM paths. The 11 macro clock pins are detached before the tree and hung afterwards on taps about 80 ps ahead of the core register mean. The read path (macro, bank mux, long wire, first flop) gains that margin, and the macros' 50 ps input hold is mostly covered.
 - Loop paths. Stages of the phase-tracker loop and the register ahead of each 40-bit accumulator get the offsets that placed timing calls for.
 
-The FF value of each offset follows from the SS value, because a tap chain and the register tree it is measured against both slow down from FF to SS. A chain stage is a BUFx12f and its share of M5 to M7 wire. Liberty puts the cell's FF delay at 0.56 to 0.63 of its SS delay over the chain's slews and loads, and the wire's RC does not change with the corner, so a stage scales by about 0.72. The register tree is built from the same buffers and wire and scales alike (391.0 ps at SS and 282.4 ps at FF in run ``layout_margin``). An offset of -80 ps at SS is therefore scheduled at 0.72 x -80 = -58 ps at FF. The macros' write paths set the other bound. A macro input needs 50 ps of hold, and with 10 ps of hold uncertainty a flop-to-macro path holds at FF when its shortest delay is at least 60 ps plus the FF offset, which is 2 ps at -58 ps against 15 ps at the earlier estimate of -45 ps. The schedule is fixed in ``flow/offsets.csv`` at -80 ps at SS and -58 ps at FF, and the chains are built to meet both within 15 ps. It is not refitted to a run.
+The FF value of each offset follows from the SS value, because a tap chain and the register tree it is measured against both slow down from FF to SS. A chain stage is a BUFx12f and its share of M5 to M7 wire. Liberty puts the cell's FF delay at 0.56 to 0.63 of its SS delay over the chain's slews and loads, and the wire's RC does not change with the corner, so a stage scales by about 0.72. The register tree is built from the same buffers and wire and scales alike (391.0 ps at SS and 282.4 ps at FF in run ``layout_margin``). An offset of -80 ps at SS is therefore scheduled at 0.72 x -80 = -58 ps at FF. The macros' write paths set the other bound. A macro input needs 50 ps of hold, and with 10 ps of hold uncertainty a flop-to-macro path holds at FF when its shortest delay is at least 60 ps plus the FF offset, which is 2 ps at -58 ps against 15 ps at the earlier estimate of -45 ps. The schedule is fixed in ``flow/offsets.csv`` at -80 ps at SS and -58 ps at FF, and the chains are built to meet both within 15 ps. It is not refitted to a run. Later runs measured a lower ratio for the register tree than this first estimate (0.661 in run ``closure_release``, 0.666 for the trunk in run ``cts_trunk``), so the chains need a lower ratio than the tree, which the derivation below confirms they can reach with the trunk.
 
 Every scheduled sink arrives within 350 ps, so a late offset is at most 335 ps less the regular insertion, and larger offsets are taken early from taps higher in the tree. Before the tree the offsets are modeled by clock latency in a flow-only script.
 
-Clock gates are placed at the leaves. Before the tree, a gate clocked by another gate's output is merged into one gate on the port clock with the AND of both enables, and every gate is split by location into copies of at most 24 registers, each on the same enable, test enable and clock. The tree builder then sees gates and registers as sinks of one tree, and nothing is built below a gate. A leaf buffer that drives 13 gates or more is split in two by location, and registers more than 50 um from their clock buffer get a buffer of their own, which keeps clock slew under the 60 ps limit at TT. A tree net that runs from above the macro row to leaf buffers in the south strip moves those loads to a repeater at their centre, so that its 84 um crossing carries one pin and not a branching net. Because a gate adds one stage that an ungated register does not have, early leaves get a short chain of delay buffers ahead of their driver after the tree. Each SRAM is fed from one tap on the root buffer's output through its own chain of repeaters, whose length and last buffer set its offset. After routing, the ECO retunes each chain on the sign-off parasitics. Sizes move a chain at SS and FF nearly alike, so the stages ahead of the last two may also turn SLVT, which scales between the corners more like the register tree, and a chain still more than 10 ps off gets one or two short SLVT stages ahead of its last one.
+Clock gates are placed at the leaves. Before the tree, a gate clocked by another gate's output is merged into one gate on the port clock with the AND of both enables, and every gate is split by location into copies of at most 24 registers, each on the same enable, test enable and clock. The tree builder then sees gates and registers as sinks of one tree, and nothing is built below a gate. A leaf buffer that drives 13 gates or more is split in two by location, and registers more than 50 um from their clock buffer get a buffer of their own, which keeps clock slew under the 60 ps limit at TT. A tree net that runs from above the macro row to leaf buffers in the south strip moves those loads to a repeater at their centre, so that its 84 um crossing carries one pin and not a branching net. Because a gate adds one stage that an ungated register does not have, early leaves get a short chain of delay buffers ahead of their driver after the tree. Each scheduled group has a tap driver of its own, a BUFx12f SLVT that is placed with the trunk before the tree builder and the leaf balance, so that the balance counts its load. The three SRAM groups start from the root's output, about 25 ps after the port, and the correlator reference group from the nearest level-1 net, about 115 ps after it. Each SRAM then has its own chain of repeaters from its group's driver, whose length and last buffer set its offset. The chain keeps at least two stages, so the ECO has a stage ahead of the last one to retune. Its last stage stands beside its sinks, because the last net carries the macro's 25 fF clock pin and a wire delay that does not scale between the corners, and its size is the one with the smallest error at SS and FF among those that hold the sinks' clock slew under 66 ps at SS. The ECO leaves the trunk and the tap drivers alone, and the trunk's inner nets are kept from the tree builder's and the resizer's buffering. After routing, the ECO retunes each chain on the sign-off parasitics. Sizes move a chain at SS and FF nearly alike, so the stages ahead of the last two may also turn SLVT, which scales between the corners more like the register tree, and a chain still more than 10 ps off gets one or two short SLVT stages ahead of its last one.
 
 Placed timing first called for no loop offsets. After the tree, setup closed to within 1 ps by sizing alone (run ``cts_leaf_gates``). The routed design then showed the correlator's product sums as the recurring worst paths (u_aligner.ref_i to product_q_sum, -20.5 ps at sign-off in run ``layout_margin``). Each reference register drives the Booth recoders of all eight lanes, so its output passes a buffer tree of about 240 ps, and the tree clocked it about 50 ps after the product registers. The paths into the reference registers have about 700 ps to spare. The 16 registers of ref_i and ref_q are therefore scheduled 40 ps early at SS (-29 ps at FF, by the same 0.72 ratio) on a chain of their own from the root tap, which the pipeline does not change. A split of the product into two stages would add a cycle to every lane for a path that an offset already closes. On a copy of the placed design the correlator paths gained 8.5 ps at the clock tree (run ``closure_offsets``), and the group landed at -34.3 ps at SS and -39.6 ps at FF.
 
 The schedule is kept in ``flow/offsets.csv``, one row for each group with its sinks, the path it serves and its SS and FF values.
+
+The trunk changes the cells on the register side of every offset (SLVT trunk stages, LVT branches), so the schedule was checked against it before the first trunk run. ``scripts/clock_chain_budget.py`` computes the register path and each chain from the kit's SS and FF Liberty at the stages' loads and slews, with the Elmore delay of each net on the RC of its layers (12.2 ohm/um and 0.170 fF/um on M6 and M7, 30.6 ohm/um and 0.169 fF/um for leaf nets on M2 and M3, and 25 fF for a macro clock pin). It puts the register mean at 299.1 ps at SS and 203.6 ps at FF (ratio 0.681), within 2% and 4% of the trunk's clock-tree trial (293.9 and 195.8 ps, run ``cts_trunk``). The results for the rising edge are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group and schedule
+     - Start
+     - Chains within 10 ps at SS and FF
+     - Best worst-corner error
+   * - SRAM, -80 ps at SS and -58 ps at FF
+     - root output, 26.7 ps at SS
+     - 43 of 960 (four to seven stages)
+     - 1.9 ps
+   * - SRAM, -80 ps at SS and -58 ps at FF
+     - level-1 net, 118.8 ps at SS
+     - none of 480
+     - 10.9 ps (late at FF)
+   * - Correlator reference, -40 ps at SS and -29 ps at FF
+     - level-1 net
+     - 38 of 480
+     - 4.1 ps
+   * - Correlator reference, -40 ps at SS and -29 ps at FF
+     - root output
+     - 18 of 960
+     - 6.2 ps
+
+A level-1 start leaves an SRAM chain one or two stages, so most of its delay lies in the trunk, which scales between the corners like the register path, and the chain cannot come early enough at FF. From the root the chain's own LVT stages and wires set its ratio, and both corners are met with 8 ps to spare. The SRAM groups therefore start at the root and the correlator group at a level-1 net, and the schedule stays at -80/-58 ps and -40/-29 ps.
 
 The loop-path classes were measured at the start of closure on the routed base database of run ``closure_margins``, before its ECO, at SS on the sign-off parasitics (``make loop-slack``). Each row gives the group with the least slack on the paths that end at it, and the slack of the paths that start from it.
 
@@ -410,49 +440,44 @@ The correlator sums are served by the early reference registers above, whose inp
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-The 350 ps limit at SS is shared out over the stages from the core_clk pin to a gated register for the trunk that ``flow/clock_trunk.tcl`` builds when ``KAGERA_CLOCK_TRUNK`` is 1. The core_clk port stays at the middle of the north edge. The tree builder's sinks (leaf gates and ungated registers) have their centroid 4 um east of it, and the middle of their spread lies under it, so a move along the edge gains nothing on the latest sink. The trunk's root sits under the port, its centre buffer at the centroid, 84 um further south, and two levels of four branches each lead to 16 taps. The tree builder then builds the branches below the taps.
+The 350 ps limit at SS is shared out over the stages from the core_clk pin to a gated register. The core_clk port stays at the middle of the north edge. The tree builder's sinks (leaf gates and ungated registers) have their centroid 4 um east of it, and the middle of their spread lies under it, so a move along the edge gains nothing on the latest sink.
 
-Each cell delay below is read from the kit's SS Liberty (0.63 V, 100 C) at the stage's load and input slew. Each wire adds its Elmore delay from the platform's layer RC: 12.5 ohm/um and 0.147 fF/um on M7, 11.9 ohm/um and 0.176 fF/um on M6, and 19.3 ohm/um and 0.172 fF/um on M5, where the branches and leaves run.
+Each delay below is the model of ``scripts/clock_chain_budget.py``: the cell's delay from the kit's SS Liberty (0.63 V, 100 C) at the stage's load and input slew, and the Elmore delay of the net on the RC of the layers that the router gives it (the trunk and branches on M6 and M7, leaf nets on M2 and M3).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Cells and load
-     - LVT trunk
-     - SLVT trunk
+     - SS delay
    * - Pin to root
-     - port wire, root BUFx24 driving the 85 um spine on M7
-     - 44 ps
-     - 40 ps
-   * - Trunk
-     - centre BUFx16f to four buffers over 254 um of M6 and M7, each of them to four taps over 122 um, tap BUFx16f to the tool's root
-     - 132 ps
-     - 112 ps
+     - port wire, root BUFx24 SLVT driving the 85 um spine
+     - 36.6 ps
+   * - Centre
+     - BUFx16f SLVT to four level-1 buffers over 254 um
+     - 50.0 ps
+   * - Level 1
+     - BUFx16f SLVT to four taps over 122 um
+     - 34.7 ps
+   * - Tap
+     - BUFx16f SLVT to the tool's root over 40 um
+     - 25.1 ps
    * - Branch
-     - the tool's root BUFx16f and one BUFx12 level, 40 um of M5 each
-     - 62 ps
-     - 62 ps
+     - the tool's root BUFx16f and one BUFx12 level, 40 um each
+     - 55.8 ps
    * - Leaf buffer
      - BUFx16f to eight clock gates over 40 um
-     - 36 ps
-     - 36 ps
+     - 39.4 ps
    * - Clock gate
      - ICGx4 to 24 registers over 45 um
-     - 48 ps
-     - 48 ps
-   * - Register
-     - wire to the clock pin
-     - 4 ps
-     - 4 ps
-   * - Total
+     - 57.5 ps
+   * - Register mean
      -
-     - 326 ps
-     - 302 ps
+     - 299.1 ps
 
-The margin must cover the difference between the placement estimate and the routed tree. For the tool's own tree it was under 1 ps in run ``layout_margin`` (390.3 ps at the clock-tree stage, 391.0 ps at sign-off), but the global-route estimate of run ``cts_trunk`` put the same tree 33 ps later. The LVT trunk leaves 24 ps, so only the trunk of 22 SLVT buffers fits the limit with that margin (48 ps). The flow's placement estimate puts every clock wire on M5, which adds about 32 ps to the spine and the trunk stages, and the global router also runs most of the trunk on M5, because the clock layer range applies to every clock net alike.
+The latest register lies above the mean by the tree's spread. In run ``cts_trunk`` that was 48.6 ps, of which 23 ps came from 28 registers in the west margin beside u_capture0, whose tap sat in the channel east of that macro while the tool put their leaf buffer in the south strip. With the strip on taps of its own, no tap group reaches below the macro row, and that group's leaf buffer stays beside its registers. The remaining spread is about 25 ps, which puts the latest register near 325 ps at the clock-tree stage.
 
-The trunk is off in the flow, because ``flow/sram_taps.tcl`` cannot bring the macros 80 ps ahead of the earlier register mean that it gives. You can build it for a comparison with ``make cts KAGERA_CLOCK_TRUNK=1``.
+Sign-off reads the routed wires. The clock-tree stage now estimates non-leaf nets on the layers they are routed on, so the growth that remains comes from the leaf nets, whose routed RC (30.6 ohm/um) lies above the signal estimate (24.3 ohm/um). On a 40 um leaf-buffer net and a 45 um gate net that adds about 6 ps. The trunk is adopted only once a routed trial reads the latest regular register at most 335 ps at SS on the sign-off parasitics, which leaves 15 ps for the ECO and the variation between runs. The clock-tree stage's target follows from the growth that the trial measures.
 
 Budgets
 -------

@@ -87,6 +87,41 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 puts "balance: $upsized leaf buffers with eight or more gates upsized to BUFx16f"
 
+# Report where the late registers hang
+# Each register over the 98th percentile is counted under the trunk buffer or port that its clock
+# comes through.
+proc kagera_trunk_source {inst} {
+  while {1} {
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      return [$inst getName]
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+    if {[string match clktrunk_* [$inst getName]]} {
+      return [$inst getName]
+    }
+  }
+}
+set groups [kagera_leaf_groups]
+lassign [kagera_spread $groups] low median high upper count
+set late {}
+dict for {driver_name arrivals} $groups {
+  set over 0
+  foreach arrival $arrivals {
+    if {$arrival > $upper} {
+      incr over
+    }
+  }
+  if {$over} {
+    dict incr late [kagera_trunk_source [$block findInst $driver_name]] $over
+  }
+}
+foreach {source over} [lsort -integer -decreasing -stride 2 -index 1 $late] {
+  lassign [[$block findInst $source] getLocation] x y
+  puts [format "balance: %4d registers over the 98th percentile (%.1f ps) come through %s at (%.1f, %.1f) um" \
+    $over $upper $source [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+}
+
 # Delay the early leaves
 # The target is the 98th percentile of register arrivals, so a few late leaves set no target.
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]

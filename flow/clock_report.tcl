@@ -110,3 +110,20 @@ proc kagera_report_cells {} {
     $hold_count $hold_area [expr {100.0 * $hold_area / $area}]]
   puts [format "cells: SLVT %d, %.1f%% of cells (limit 32%%)" $slvt [expr {100.0 * $slvt / $cells}]]
 }
+
+# Report the trunk's stage arrivals
+proc kagera_report_trunk {} {
+  sta::worst_slack_cmd max
+  foreach inst [lsort [get_cells -quiet {clktrunk_* clktap_*}]] {
+    set pin [get_pins [get_full_name $inst]/Y]
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising core_clk]} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    puts [format "trunk: %-28s %-22s (%6.1f, %6.1f) um, output %6.1f ps at SS, %6.1f ps at FF" \
+      [get_full_name $inst] [get_property $inst ref_name] [expr {double($x) / $units}] [expr {double($y) / $units}] \
+      [sta::time_sta_ui [dict get $rising core_clk slow]] [sta::time_sta_ui [dict get $rising core_clk fast]]]
+  }
+}

@@ -42,10 +42,12 @@ proc kagera_new_driver {master name input_net loads location} {
 }
 
 # Collect the clock buffers
+# The trunk and the tap drivers keep the places and sizes that the trunk gave them, so that the
+# strip taps are not repeated again after their crossing.
 set clock_buffers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match BUF* [$master getName]]} {
+  if {![string match BUF* [$master getName]] || [string match clktrunk_* [$inst getName]] || [string match clktap_* [$inst getName]]} {
     continue
   }
   set output [$inst findITerm Y]

@@ -142,6 +142,37 @@ proc kagera_trunk_buffer {master name input_net points} {
   return $output_net
 }
 
+# Find the macro row
+# The strip's sinks below the row get taps of their own on the centre net, so that no tap group
+# straddles the row and no level-1 branch crosses it.
+set row_bottom ""
+set row_top ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] > [[$block getDieArea] yMax] / 2} {
+    continue
+  }
+  set row_bottom [expr {$row_bottom eq "" ? [$box yMin] : min($row_bottom, [$box yMin])}]
+  set row_top [expr {$row_top eq "" ? [$box yMax] : max($row_top, [$box yMax])}]
+}
+if {$row_bottom eq ""} {
+  error "trunk: no macro row in the south half"
+}
+set strip_sinks {}
+set tree_sinks {}
+foreach sink $sinks {
+  if {[lindex $sink 2] < $row_bottom} {
+    lappend strip_sinks $sink
+  } else {
+    lappend tree_sinks $sink
+  }
+}
+puts [format "trunk: macro row from %.1f to %.1f um, %d strip sinks, %d sinks above" \
+  [expr {double($row_bottom) / $units}] [expr {double($row_top) / $units}] [llength $strip_sinks] [llength $tree_sinks]]
+
 # Place the root under the port
 # The root drives the spine down to the centre buffer, so the port's driver sees a short wire.
 set root_y [expr {min($port_y, [$::kagera_trunk_core yMax]) - 2 * [$root_master getHeight]}]
@@ -152,12 +183,12 @@ set root_net [kagera_trunk_buffer $root_master clktrunk_root $clock_net [list [l
 # to the nearest tap that still has room and moves each tap to the mean of its sinks, so that
 # groups stay compact and none grows past KAGERA_TRUNK_TAP_ROOM times the mean.
 set tap_count [tcl::mathop::* {*}$fanouts]
-set room [expr {int(ceil($::env(KAGERA_TRUNK_TAP_ROOM) * [llength $sinks] / double($tap_count)))}]
-set centres [lmap group [kagera_trunk_split $sinks $tap_count] {kagera_trunk_mean $group}]
+set room [expr {int(ceil($::env(KAGERA_TRUNK_TAP_ROOM) * [llength $tree_sinks] / double($tap_count)))}]
+set centres [lmap group [kagera_trunk_split $tree_sinks $tap_count] {kagera_trunk_mean $group}]
 for {set round 0} {$round < 12} {incr round} {
   set pairs {}
   set index 0
-  foreach sink $sinks {
+  foreach sink $tree_sinks {
     lassign $sink iterm x y
     set tap 0
     foreach centre $centres {
@@ -167,13 +198,13 @@ for {set round 0} {$round < 12} {incr round} {
     incr index
   }
   set groups [lrepeat [llength $centres] {}]
-  set placed [lrepeat [llength $sinks] 0]
+  set placed [lrepeat [llength $tree_sinks] 0]
   foreach pair [lsort -real -index 0 $pairs] {
     lassign $pair distance index tap
     if {[lindex $placed $index] || [llength [lindex $groups $tap]] >= $room} {
       continue
     }
-    lset groups $tap end+1 [lindex $sinks $index]
+    lset groups $tap end+1 [lindex $tree_sinks $index]
     lset placed $index 1
   }
   set groups [lmap group $groups {
@@ -184,7 +215,7 @@ for {set round 0} {$round < 12} {incr round} {
   }]
   set centres [lmap group $groups {kagera_trunk_mean $group}]
 }
-if {[llength [concat {*}$groups]] != [llength $sinks]} {
+if {[llength [concat {*}$groups]] != [llength $tree_sinks]} {
   error "trunk: KAGERA_TRUNK_TAP_ROOM $::env(KAGERA_TRUNK_TAP_ROOM) leaves sinks without a tap"
 }
 set taps {}
@@ -197,9 +228,11 @@ foreach group $groups centre $centres {
 # Place the centre and the trunk levels
 # Each level splits its taps like the sinks above, and a buffer sits at the mean of the sinks
 # below it.
-set level_nodes [list [list [kagera_trunk_buffer $trunk_master clktrunk_centre $root_net $sinks] $taps]]
+set centre_net [kagera_trunk_buffer $trunk_master clktrunk_centre $root_net $sinks]
+set level_nodes [list [list $centre_net $taps]]
 set buffers 2
 set level 0
+set level_nets [dict create root $root_net]
 foreach fanout $fanouts {
   incr level
   set next {}
@@ -215,23 +248,159 @@ foreach fanout $fanouts {
     }
   }
   set level_nodes $next
+  dict set level_nets level$level [lmap node $next {lindex $node 0}]
 }
 
 # Move the sinks to the taps
+# A group that holds sinks beside the macro row (in a channel or a side margin) and sinks above
+# it hands the first to a tap of their own on the same branch, so that no tap's tree reaches down
+# beside the row. In a first trial 8 sinks in the west margin beside u_capture0 made the tree of
+# their group 50 ps later than the rest, for 252 registers.
 set tap_nets {}
 set counts {}
+set row_taps 0
 foreach node $level_nodes {
   lassign $node tap_net part
   set points [concat {*}[lmap tap $part {lindex $groups [lindex $tap 0]}]]
+  set beside {}
+  set above {}
   foreach point $points {
-    set iterm [lindex $point 0]
-    $iterm disconnect
-    $iterm connect $tap_net
+    if {[lindex $point 2] < $row_top} {
+      lappend beside $point
+    } else {
+      lappend above $point
+    }
   }
-  lappend tap_nets [$tap_net getName]
-  lappend counts [llength $points]
+  set parts [list $tap_net $points]
+  if {[llength $beside] && [llength $above]} {
+    set tap [[$tap_net getFirstOutput] getInst]
+    lassign [kagera_trunk_free {*}[kagera_trunk_mean $above] $above] x y
+    $tap setLocation [expr {int($x)}] [expr {int($y)}]
+    set row_net [kagera_trunk_buffer [$tap getMaster] [$tap getName]_row [[$tap findITerm A] getNet] $beside]
+    set parts [list $tap_net $above $row_net $beside]
+    incr row_taps
+    incr buffers
+  }
+  foreach {net members} $parts {
+    foreach point $members {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend tap_nets [$net getName]
+    lappend counts [llength $members]
+  }
 }
+puts "trunk: $row_taps taps split at the macro row's top edge"
 puts "trunk: $buffers buffers, [llength $tap_nets] taps of [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts] sinks, fanout $fanouts"
+
+# Report where each tap's sinks lie against the macro row
+foreach name $tap_nets {
+  set net [$block findNet $name]
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend ys [lindex [[$iterm getInst] getLocation] 1]
+    }
+  }
+  set beside [llength [lmap y $ys {expr {$y < $row_top ? 1 : [continue]}}]]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  puts [format "trunk: tap %-20s %4d sinks, lowest %6.1f um, %3d beside the macro row, buffer at (%6.1f, %6.1f) um" \
+    $name [llength $ys] [expr {[tcl::mathfunc::min {*}$ys] / double($units)}] $beside \
+    [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
+# Hang the strip taps on the centre net
+# Each strip group's crossing driver stands just north of the macro row above its sinks, in place
+# of a level-1 branch, and drives the 84 um crossing to the group's tap buffers in the strip. The
+# strip sinks thus pass as many trunk stages as every other, and their trees start below the row.
+set strip_master [$db findMaster $::env(KAGERA_TRUNK_STRIP_MASTER)]
+lassign $::env(KAGERA_TRUNK_STRIP_FANOUT) crossings strip_taps
+set crossing_index 0
+set index 0
+foreach group [expr {[llength $strip_sinks] ? [kagera_trunk_split $strip_sinks $crossings] : {}}] {
+  lassign [kagera_trunk_mean $group] x y
+  set above [list [list {} $x [expr {$row_top + 3 * $units}]]]
+  set crossing_net [kagera_trunk_buffer $strip_master clktrunk_strip_$crossing_index $centre_net $above]
+  incr crossing_index
+  incr buffers
+  foreach part [kagera_trunk_split $group $strip_taps] {
+    set tap_net [kagera_trunk_buffer $trunk_master clktrunk_strip_tap_$index $crossing_net $part]
+    foreach point $part {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend tap_nets [$tap_net getName]
+    lassign [kagera_trunk_mean $part] x y
+    puts [format "trunk: strip tap %s of %d sinks centred at (%.1f, %.1f) um" [$tap_net getName] [llength $part] \
+      [expr {$x / $units}] [expr {$y / $units}]]
+    incr index
+    incr buffers
+  }
+}
+
+# Place the scheduled groups' tap drivers
+# Each group of flow/offsets.csv gets a driver of its own on the trunk net that
+# KAGERA_TRUNK_TAP_START names for it, beside that net's driver nearest to the group. Its chain
+# is built on its output after the leaf balance (flow/sram_taps.tcl).
+set tap_driver_master [$db findMaster $::env(KAGERA_TRUNK_TAP_DRIVER)]
+set starts [dict create {*}[string map {: " "} $::env(KAGERA_TRUNK_TAP_START)]]
+set offsets_file [open $::env(KAGERA_OFFSETS)]
+gets $offsets_file
+while {[gets $offsets_file line] >= 0} {
+  lassign [split $line ,] group patterns
+  if {![dict exists $starts $group]} {
+    error "trunk: KAGERA_TRUNK_TAP_START names no trunk net for group $group"
+  }
+  set points {}
+  foreach pattern $patterns {
+    foreach inst [get_cells $pattern] {
+      lappend points [list {} {*}[[sta::sta_to_db_inst $inst] getLocation]]
+    }
+  }
+  if {![llength $points]} {
+    error "trunk: group $group has no instances"
+  }
+  set start [dict get $starts $group]
+  if {![dict exists $level_nets $start]} {
+    error "trunk: $start is not a trunk level (root, [join [lrange [dict keys $level_nets] 1 end] {, }])"
+  }
+  lassign [kagera_trunk_mean $points] group_x group_y
+  set best inf
+  foreach net [dict get $level_nets $start] {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set start_net $net
+      set driver_xy [list {} $x $y]
+    }
+  }
+  set driver_net [kagera_trunk_buffer $tap_driver_master clktap_$group $start_net [list $driver_xy]]
+  puts [format "trunk: group %s of %d sinks centred at (%.1f, %.1f) um gets clktap_%s on %s, %.1f um away" \
+    $group [llength $points] [expr {$group_x / $units}] [expr {$group_y / $units}] $group \
+    [$start_net getName] [expr {$best / $units}]]
+}
+close $offsets_file
+
+# Keep the trunk's inner nets as built
+# The tree builder's long-wire repair and the setup repair after it would buffer them as
+# ordinary nets, which put a BUFx12f on the centre net and two BUFx2 on a level-1 net, 110 ps
+# late, in a first trial. The tap nets stay open to the tree builder.
+set kept 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clktrunk_* [[$driver getInst] getName]]} {
+    continue
+  }
+  if {[$net getName] in $tap_nets} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr kept
+}
+puts "trunk: $kept inner trunk nets kept from repair"
 
 # Hand the taps to the tree builder in place of core_clk
 # The builder then makes only the branches below the taps, and CTS_ARGS is read after this hook.

@@ -62,4 +62,5 @@ report_worst_slack -min
 report_tns
 kagera_report_offsets $::env(KAGERA_OFFSETS)
 kagera_report_clocks
+kagera_report_trunk
 kagera_report_cells

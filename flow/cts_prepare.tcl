@@ -4,10 +4,16 @@
 # flow/rc_signoff.tcl holds each layer's RC fitted to the sign-off SPEF of a routed design.
 source $::env(PROJECT_DIR)/flow/rc_signoff.tcl
 
-# Estimate clock wires on M5
-# The platform's clock wire RC (51 ohm/um) is far above the M5 to M7 wiring that the tree gets.
-set_wire_rc -clock -layer M5
-puts "cts: clock wire RC from M5"
+# Estimate clock wires on their routing layers
+# The clock RC applies to non-leaf clock nets only, which route on MIN_CLK_ROUTING_LAYER to M7;
+# leaf nets into registers and gates take the signal estimate. The platform's clock wire RC
+# (51 ohm/um) is far above either.
+if {$::env(MIN_CLK_ROUTING_LAYER) eq "M6"} {
+  set_wire_rc -clock -layers {M6 M7}
+} else {
+  set_wire_rc -clock -layer M5
+}
+puts "cts: non-leaf clock wire RC for $::env(MIN_CLK_ROUTING_LAYER) to M7"
 
 # Define the clock wiring rule
 # Double spacing on the tree's layers only; flow/route_rules.tcl explains the width.

@@ -43,6 +43,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Keep the trunk and the tap drivers
+# They were sized with the trunk before the leaf balance, which counted on their delays.
+set trunk_cells [get_cells -quiet {clktrunk_* clktap_*}]
+if {[llength $trunk_cells]} {
+  set_dont_touch $trunk_cells
+}
+puts "eco: [llength $trunk_cells] trunk and tap drivers kept"
+
 # Open the routing for edits
 source $::env(FASTROUTE_TCL)
 remove_fillers

@@ -40,7 +40,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set iterm [sta::sta_to_db_pin $pin]
     set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
+    if {$driver ne "NULL" && ![string match clktrunk_* [[$driver getInst] getName]]} {
       dict set drivers [[$driver getInst] getName] $slew
     }
   }
@@ -90,7 +90,7 @@ proc kagera_core_skew {scheduled target} {
     dict for {pin values} $arrivals {
       if {[sta::time_sta_ui [dict get $values $corner]] > $low + $target} {
         set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-        if {$driver ne "NULL"} {
+        if {$driver ne "NULL" && ![string match clktrunk_* [[$driver getInst] getName]]} {
           dict set late [[$driver getInst] getName] 1
         }
       }

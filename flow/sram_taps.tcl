@@ -56,16 +56,37 @@ while {[gets $offsets_file line] >= 0} {
 }
 close $offsets_file
 
-# Add the shared tap on the root net
+# Find each group's tap
+# With the trunk every group has its own driver, placed with the trunk. Without it, one shared
+# tap is added on the root net.
 set db [ord::get_db]
-lassign [kagera_driver_xy $root_net] root_x root_y
-set tap [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] sram_tap_root]
-set tap_net [odb::dbNet_create $block sram_clk_root]
-$tap_net setSigType CLOCK
-[$tap findITerm A] connect $root_net
-[$tap findITerm Y] connect $tap_net
-$tap setLocation $root_x $root_y
-$tap setPlacementStatus PLACED
+set tap_drivers {}
+if {$::env(KAGERA_CLOCK_TRUNK)} {
+  foreach group [lsort -unique [lmap entry [dict values $schedule] {lindex $entry 0}]] {
+    set tap [$block findInst clktap_$group]
+    if {$tap eq "NULL"} {
+      error "taps: no tap driver clktap_$group from the trunk"
+    }
+    dict set tap_drivers $group $tap
+  }
+} else {
+  lassign [kagera_driver_xy $root_net] root_x root_y
+  set tap [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] sram_tap_root]
+  set tap_net [odb::dbNet_create $block sram_clk_root]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $root_net
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation $root_x $root_y
+  $tap setPlacementStatus PLACED
+  foreach group [lsort -unique [lmap entry [dict values $schedule] {lindex $entry 0}]] {
+    dict set tap_drivers $group $tap
+  }
+}
+set ::kagera_chain_start {}
+
+# Leave every trunk chain two stages to tune
+# The ECO retunes the stages ahead of a chain's last one, and a one-stage chain has none.
+set ::kagera_min_stages [expr {$::env(KAGERA_CLOCK_TRUNK) ? 2 : 1}]
 
 # Build one chain
 # The chain runs in a straight line from the tap to the centre of its sink pins, with its stages
@@ -92,11 +113,18 @@ proc kagera_build_chain {short sink_pins stages last_size} {
     set x1 [expr {$x1 + $x / double([llength $sink_pins])}]
     set y1 [expr {$y1 + $y / double([llength $sink_pins])}]
   }
-  lassign [kagera_driver_xy [$block findNet sram_clk_root]] x0 y0
-  set input_net [$block findNet sram_clk_root]
+  set input_net [[[$block findInst [dict get $::kagera_chain_start $short]] findITerm Y] getNet]
+  lassign [kagera_driver_xy $input_net] x0 y0
+
+  # Put the last stage beside its sinks
+  # The last net carries the sinks' pin load (25 fF for a macro), and its wire delay does not
+  # scale between the corners, which left the far capture chains 15 to 23 ps late at FF in a
+  # first trunk trial when the stages were spread evenly to the sink.
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set reach [expr {$length > 0 ? max(0.0, 1.0 - 3.0 * [$block getDbUnitsPerMicron] / $length) : 1.0}]
   for {set stage 0} {$stage < $stages} {incr stage} {
     set size [expr {$stage == $stages - 1 ? $last_size : "BUFx12f_ASAP7_75t_L"}]
-    set fraction [expr {($stage + 1.0) / ($stages + 1.0)}]
+    set fraction [expr {$reach * ($stage + 1.0) / $stages}]
     set buffer [odb::dbInst_create $block [$db findMaster $size] sram_chain_${short}_$stage]
     $buffer setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
     $buffer setPlacementStatus PLACED
@@ -141,8 +169,14 @@ proc kagera_chain_arrival {pins corner} {
 # A stage of a BUFx12f and its share of the wire takes about 25 ps at SS, and the tap about 30 ps.
 set mean_slow [mean_clock_arrival core_clk slow]
 set mean_fast [mean_clock_arrival core_clk fast]
-set root_arrival [kagera_arrival [get_pins sram_tap_root/A] slow]
-puts [format "taps: register mean %.1f ps at SS, %.1f ps at FF, root net %.1f ps at SS" $mean_slow $mean_fast $root_arrival]
+puts [format "taps: register mean %.1f ps at SS, %.1f ps at FF" $mean_slow $mean_fast]
+set start_arrivals {}
+dict for {group tap} $tap_drivers {
+  set arrival [kagera_arrival [get_pins [$tap getName]/A] slow]
+  dict set start_arrivals $group $arrival
+  puts [format "taps: group %s starts at %s on %s, %.1f ps at SS" $group [$tap getName] \
+    [[[$tap findITerm A] getNet] getName] $arrival]
+}
 set chains {}
 foreach entry $::kagera_macro_clocks {
   lassign $entry inst_name old_net
@@ -151,9 +185,11 @@ foreach entry $::kagera_macro_clocks {
   }
   lassign [dict get $schedule $inst_name] group ss_ps ff_ps
   set short [lindex [split $inst_name .] end-1]
-  set stages [expr {max(1, int(round(($mean_slow + $ss_ps - $root_arrival - 30.0) / 25.0)))}]
+  dict set ::kagera_chain_start $short [[dict get $tap_drivers $group] getName]
+  set root_arrival [dict get $start_arrivals $group]
+  set stages [expr {max($::kagera_min_stages, int(round(($mean_slow + $ss_ps - $root_arrival - 30.0) / 25.0)))}]
   set sink_pins [list [[$block findInst $inst_name] findITerm clk]]
-  dict set chains $inst_name [list $short $stages BUFx6f_ASAP7_75t_L $sink_pins [get_pins $inst_name/clk] $ss_ps $ff_ps]
+  dict set chains $inst_name [list $short $stages BUFx6f_ASAP7_75t_L $sink_pins [get_pins $inst_name/clk] $ss_ps $ff_ps $root_arrival]
   kagera_build_chain $short $sink_pins $stages BUFx6f_ASAP7_75t_L
 }
 dict for {group sta_pins} $register_groups {
@@ -256,8 +292,10 @@ dict for {group sta_pins} $register_groups {
       incr index
     }
   }
-  set stages [expr {max(1, int(round(($mean_slow + $ss_ps - $root_arrival - 30.0) / 25.0)))}]
-  dict set chains $group [list $group $stages BUFx6f_ASAP7_75t_L $chain_sinks $sta_pins $ss_ps $ff_ps]
+  dict set ::kagera_chain_start $group [[dict get $tap_drivers $group] getName]
+  set root_arrival [dict get $start_arrivals $group]
+  set stages [expr {max($::kagera_min_stages, int(round(($mean_slow + $ss_ps - $root_arrival - 30.0) / 25.0)))}]
+  dict set chains $group [list $group $stages BUFx6f_ASAP7_75t_L $chain_sinks $sta_pins $ss_ps $ff_ps $root_arrival]
   kagera_build_chain $group $chain_sinks $stages BUFx6f_ASAP7_75t_L
   puts "taps: group $group of [llength $sink_pins] registers on its own chain"
 }
@@ -283,15 +321,15 @@ for {set round 0} {$round < 4} {incr round} {
   set errors [kagera_tap_errors $chains]
   set changed 0
   dict for {name chain} $chains {
-    lassign $chain short stages size sink_pins sta_pins ss_ps ff_ps
+    lassign $chain short stages size sink_pins sta_pins ss_ps ff_ps root_arrival
     lassign [dict get $errors $name] error_slow error_fast error
     set chain_delay [expr {[kagera_chain_arrival $sta_pins slow] - $root_arrival}]
     set per_stage [expr {max(10.0, $chain_delay / ($stages + 1.0))}]
-    set next [expr {max(1, $stages - int(round($error_slow / $per_stage)))}]
+    set next [expr {max($::kagera_min_stages, $stages - int(round($error_slow / $per_stage)))}]
     puts [format "taps: round %d %-28s %2d stages, error %+6.1f ps at SS, %+6.1f ps at FF" \
       $round $name $stages $error_slow $error_fast]
     if {$next != $stages} {
-      dict set chains $name [list $short $next $size $sink_pins $sta_pins $ss_ps $ff_ps]
+      dict set chains $name [list $short $next $size $sink_pins $sta_pins $ss_ps $ff_ps $root_arrival]
       kagera_build_chain $short $sink_pins $next $size
       incr changed
     }
@@ -304,7 +342,10 @@ for {set round 0} {$round < 4} {incr round} {
 
 # Size the last stage
 # Every chain tries each size of its last buffer, and keeps the one with the smallest error over
-# both corners.
+# both corners among those that hold its sinks' clock slew under the ECO's SS threshold for the
+# 60 ps TT limit. A macro clock pin is 25 fF, which a BUFx2 at the end of a long last segment
+# cannot drive within it.
+set slew_limit [expr {double($::env(KAGERA_ECO_CLOCK_SLEW_SS))}]
 set best {}
 foreach size {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L} {
   dict for {inst_name chain} $chains {
@@ -316,6 +357,10 @@ foreach size {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASA
   set errors [kagera_tap_errors $chains]
   dict for {inst_name chain} $chains {
     set error [lindex [dict get $errors $inst_name] 2]
+    set slew [tcl::mathfunc::max {*}[lmap pin [lindex $chain 4] {get_property $pin slew_max}]]
+    if {$slew > $slew_limit} {
+      set error [expr {$error + 1000.0}]
+    }
     if {![dict exists $best $inst_name] || $error < [lindex [dict get $best $inst_name] 1]} {
       dict set best $inst_name [list $size $error]
     }
@@ -326,5 +371,8 @@ dict for {inst_name chain} $chains {
   set size [lindex [dict get $best $inst_name] 0]
   [$block findInst sram_chain_${short}_[expr {$stages - 1}]] swapMaster [$db findMaster $size]
   puts [format "taps: %-28s %2d stages, last %s" $inst_name $stages $size]
+  if {[lindex [dict get $best $inst_name] 1] >= 1000.0} {
+    puts "taps: $inst_name keeps clock slew over $slew_limit ps at SS with every last size"
+  }
 }
 estimate_parasitics -placement

@@ -158,6 +158,17 @@ loop-slack:
 	KAGERA_LOOP_LIBS="$(LOOP_LIBS)" KAGERA_LOOP_OUT=$(CURDIR)/build/loop_slack.csv PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		openroad -no_init -threads 4 -exit scripts/loop_slack.tcl
 
+# Routed clock wire by layer, for the trunk, the other non-leaf and the leaf clock nets
+CLOCK_LAYERS_DB ?= $(ECO_RESULTS)/6_final.odb
+.PHONY: clock-layers
+clock-layers:
+	openroad -python -exit -no_splash scripts/clock_layers.py --nets $(CLOCK_LAYERS_DB)
+
+# Schedule check of the SRAM and correlator chains against the trunk, from the kit's Liberty
+.PHONY: clock-budget
+clock-budget:
+	python3 scripts/clock_chain_budget.py $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
 # Wire RC of the routed base design against its sign-off extraction, flow/rc_signoff.tcl
 RC_DB ?= $(BACKEND_RESULTS)/6_final.odb
 RC_SPEF ?= $(CURDIR)/$(ECO_PARASITICS_OUT)/parasitics/SS.spef

@@ -219,6 +219,15 @@ Each run below went through the project's flow (``make synth``, ``make floorplan
      - base route 0 markers in 60 min; ECO reroute 0 markers in one attempt (36 min); sign-off DRC, routing and LVS pass
      - SIGNOFF PASS, 29 checks passed; core_clk insertion 393.6 ps (miss of the project's own check), skew 65.6 ps at SS, every offset within 11.9 ps; 123,564 cells, hold buffers 3.90%
 
+   * - `cts_trunk_taps <cts_trunk_taps.rst>`_ (trunk with strip taps, row split and tap drivers, copies of the placed design of release_1_0)
+     - clock tree, six trials
+     - +6.2 ps (estimate, trial trunk6)
+     - 0
+     - +10.3 ps
+     - not routed
+     - not routed
+     - core_clk 317.5 ps max and 293.8 ps mean at SS (371.1 and 347.0 ps for the tool's tree), every offset within 9.3 ps, hold buffers 2.58%
+
 The layout picture ``kagera_orx_final.png`` shows the final database of release 1.0 (run ``release_1_0``, the same picture as run ``closure_strip_vt``) (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
 
 ``kagera_orx_routed.png`` is the flow's own picture of the routed layout of run ``layout_first``, written by its final report.
