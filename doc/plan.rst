@@ -349,7 +349,7 @@ Clock trees and scheduled offsets
 
 core_clk has a trunk of its own from the port to 18 taps, and the tool's tree builder builds the two or three levels below each tap with designed settings (``flow/clock_trunk.tcl``). A root BUFx24 under the port at the middle of the north edge drives an 85 um spine to a centre BUFx16f at the centroid of the tree's sinks, and two levels of four BUFx16f branches lead to 16 taps. The sinks are grouped around the taps so that each group stays compact and holds at most 1.25 times the mean count. The south strip's sinks (252 of the 1,781 tree sinks of the release placement) hang on the centre net through two crossing drivers, each a BUFx16f just north of the macro row above its half of the strip, which drives the 84 um crossing to two taps in the strip. The crossing thus takes the place of a level-1 branch, the strip's sinks pass as many trunk stages as every other sink, and no group reaches across the row. A group that holds sinks beside the row (in a channel or a side margin) and sinks above it hands the first to a tap of their own on the same branch, so that no tap's tree reaches down beside the row. The trunk's buffers are SLVT, and its nets carry double width and double spacing on M6 and M7. Regular insertion is planned at 300 ps at SS (limit 350 ps) and skew at 60 ps within each domain outside scheduled sinks (limit 80 ps). Yosys adds register-level clock gates only for enables of eight flops or more.
 
-The global router applies one layer range to every non-leaf clock net, that is every clock net that ends at no register, gate or macro clock pin. That range is M6 to M7, so the trunk, the tool's branches and the SRAM chains route there together. Leaf clock nets route on the signal layers, mostly M2 and M3. The clock-tree stage estimates non-leaf nets with the M6 and M7 RC, and the placement estimate gives every leaf net the signal RC. On the routed database of run ``release_1_0``, with the earlier range of M5 to M7, the non-leaf nets had 10,096 um of wire (42% on M4, 43% on M5) and the leaf nets 21,749 um (47% on M2, 46% on M3), as ``make clock-layers`` reports.
+The global router applies one layer range to every non-leaf clock net, that is every clock net that ends at no register, gate or macro clock pin, and the block keeps the range that the floorplan set (M4 to M7). With that range the trunk ran mostly on M4 and M5, and M6 to M7 for every non-leaf net overflowed on the leaf balance's delay buffers (run ``trunk_routed``). The trunk's nets are therefore routed alone on M6 and M7 ahead of the full global route and held out of it (``flow/route_rules.tcl``). The global-route stage's own repair then reads the trunk without wire, because the router keeps only the routes of its last call, which is still to be solved before a release run uses it. Leaf clock nets route on the signal layers, mostly M2 and M3. The clock-tree stage estimates non-leaf nets with the M6 and M7 RC, which is right for the trunk and reads the tool's branches, routed mostly on M4 and M5, about 3 ps early per level, and the placement estimate gives every leaf net the signal RC. On the routed database of run ``release_1_0`` the non-leaf nets had 10,096 um of wire (42% on M4, 43% on M5) and the leaf nets 21,749 um (47% on M2, 46% on M3), as ``make clock-layers`` reports.
 
 Offsets are scheduled on two kinds of path, each at most 150 ps, with a value at SS and one at FF, met within 15 ps at both:
 
@@ -442,7 +442,7 @@ Insertion budget
 
 The 350 ps limit at SS is shared out over the stages from the core_clk pin to a gated register. The core_clk port stays at the middle of the north edge. The tree builder's sinks (leaf gates and ungated registers) have their centroid 4 um east of it, and the middle of their spread lies under it, so a move along the edge gains nothing on the latest sink.
 
-Each delay below is the model of ``scripts/clock_chain_budget.py``: the cell's delay from the kit's SS Liberty (0.63 V, 100 C) at the stage's load and input slew, and the Elmore delay of the net on the RC of the layers that the router gives it (the trunk and branches on M6 and M7, leaf nets on M2 and M3).
+Each delay below is the model of ``scripts/clock_chain_budget.py``: the cell's delay from the kit's SS Liberty (0.63 V, 100 C) at the stage's load and input slew, and the Elmore delay of the net on the RC of its layers (the trunk on M6 and M7, leaf nets on M2 and M3, and the tool's branches, for the model, on M6 and M7 as well).
 
 .. list-table::
    :header-rows: 1

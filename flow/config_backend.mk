@@ -24,8 +24,6 @@ export KAGERA_TRUNK_STRIP_MASTER ?= BUFx16f_ASAP7_75t_SL
 # level-1 start leaves one or two and lands late at FF (scripts/clock_chain_budget.py).
 export KAGERA_TRUNK_TAP_START ?= capture_banks:root reference_banks:root gram_store:root correlator_reference:level1
 export KAGERA_TRUNK_TAP_DRIVER ?= BUFx12f_ASAP7_75t_SL
-# The global router takes one layer range for every non-leaf clock net, so the trunk reaches M6
-# and M7 only with the tool's branches beside it.
-ifeq ($(KAGERA_CLOCK_TRUNK),1)
-export MIN_CLK_ROUTING_LAYER = M6
-endif
+# The trunk's nets are routed on their own layers ahead of the full route (flow/route_rules.tcl),
+# and estimated there at the clock tree.
+export KAGERA_TRUNK_LAYERS ?= M6-M7

@@ -5,15 +5,17 @@
 source $::env(PROJECT_DIR)/flow/rc_signoff.tcl
 
 # Estimate clock wires on their routing layers
-# The clock RC applies to non-leaf clock nets only, which route on MIN_CLK_ROUTING_LAYER to M7;
-# leaf nets into registers and gates take the signal estimate. The platform's clock wire RC
-# (51 ohm/um) is far above either.
-if {$::env(MIN_CLK_ROUTING_LAYER) eq "M6"} {
+# The clock RC applies to non-leaf clock nets only; leaf nets into registers and gates take the
+# signal estimate. The trunk routes on M6 and M7 (flow/route_rules.tcl), and the tool's branches
+# on M4 and M5, which this estimate reads about 3 ps early per branch level. The platform's clock
+# wire RC (51 ohm/um) is far above either.
+if {$::env(KAGERA_CLOCK_TRUNK)} {
   set_wire_rc -clock -layers {M6 M7}
+  puts "cts: non-leaf clock wire RC from M6 and M7"
 } else {
   set_wire_rc -clock -layer M5
+  puts "cts: non-leaf clock wire RC from M5"
 }
-puts "cts: non-leaf clock wire RC for $::env(MIN_CLK_ROUTING_LAYER) to M7"
 
 # Define the clock wiring rule
 # Double spacing on the tree's layers only; flow/route_rules.tcl explains the width.

@@ -228,6 +228,15 @@ Each run below went through the project's flow (``make synth``, ``make floorplan
      - not routed
      - core_clk 317.5 ps max and 293.8 ps mean at SS (371.1 and 347.0 ps for the tool's tree), every offset within 9.3 ps, hold buffers 2.58%
 
+   * - `trunk_routed <trunk_routed.rst>`_ (trial trunk6 of cts_trunk_taps routed, no ECO, at 8aca339; trunk-layer trials beside it)
+     - routed base database; sign-off extraction, make targets, sign-off clocks, electrical and slack
+     - -3.9 ps on 7 endpoints (sign-off, SS, before ECO)
+     - -13.8 ps
+     - -17.2 ps at scan_in[2] (unbuffered port, ECO's work)
+     - none
+     - 0 router markers in 1 h 36 min at seven threads
+     - core_clk 344.0 ps max and 308.9 ps mean at SS, skew 58.4 / 57.3 ps, port skew 28.8 ps, clock slew 56.0 ps, offsets up to 35.9 ps early before the ECO, hold buffers 2.84%; trunk on M4 and M5; not adopted
+
 The layout picture ``kagera_orx_final.png`` shows the final database of release 1.0 (run ``release_1_0``, the same picture as run ``closure_strip_vt``) (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
 
 ``kagera_orx_routed.png`` is the flow's own picture of the routed layout of run ``layout_first``, written by its final report.

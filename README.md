@@ -6,6 +6,8 @@ Kagera-ORX is the dual-band observation analyzer of a multiband base-station tra
 
 **Status: release 1.0 (commit `2fd4826`), SIGNOFF PASS, not signed off in full.** One `make signoff` from a fresh clone of `2fd4826` with an empty build folder (run `release_1_0`, `runs/release_1_0.rst`, 4 h 32 min at the default threads) built the block to GDS, ECOs included, and read `SIGNOFF PASS kagera_orx: 29 passed` with setup +3.94 ps at SS and hold +4.73 ps at FF. The project's own checks on that database meet core_clk skew (65.6 ps at SS, 55.6 ps at FF), every scheduled offset (within 11.9 ps of its schedule at SS and FF), hold buffers, SLVT share, outline, scan shift and the reset X check, and miss core_clk insertion (393.6 ps at SS against 350 ps), so `make signoff` ends with that failure and the block is not signed off in full. The miss has had six attempts and stays in `signoff/pending` with its best figure and cause, and the release goes on from this database, as do the hand-off views in `views/`, `doc/offsets.rst` and the figures below.
 
+Release 1.1, which replaces the top of the core_clk tree with a trunk of its own, is not yet made. The trunk is in the flow behind `KAGERA_CLOCK_TRUNK=1` and off by default. On the release placement it reads 317.5 ps at SS at the clock-tree stage with every offset within 9.3 ps (run `cts_trunk_taps`), and a routed trial without ECO reads 344.0 ps on the sign-off extraction with skew 58.4 ps and port skew 28.8 ps (run `trunk_routed`). That is within 350 ps but over the 335 ps that the plan asks before adoption, and the trunk there ran on M4 and M5 instead of M6 and M7. Release 1.0 stays the release until a clean-checkout `make signoff` signs the trunk off.
+
 ## Targets and results
 
 Figures come from the run named beside them (records in `runs/`), on its final (ECO) database with the sign-off parasitics unless a row says otherwise. The macros have typical-only Liberty, so timing through them is an estimate. Run `release_1_0` is the clean-checkout `make signoff` of commit `2fd4826`, release 1.0.
@@ -17,7 +19,7 @@ Figures come from the run named beside them (records in `runs/`), on its final (
 | Port budgets and skew at port registers | sign-off's port skew limit of 50 ps | core_clk 22.5 ps at SS, other clocks at most 39.0 ps (70.9 ps at the coefficient output in `closure_release`) | `release_1_0`, `2fd4826` |
 | core_clk skew outside scheduled sinks | 80 ps | 65.6 ps at SS, 55.6 ps at FF | `release_1_0` (`make targets`), `2fd4826` |
 | adc_clk, tx_clk, pclk skew | 80 ps | at most 54.9 ps at SS and 35.0 ps at FF | `release_1_0` (`make targets`), `2fd4826` |
-| Insertion delay | 350 ps | core_clk 393.6 ps at SS (miss), 308.7 ps at TT, 262.3 ps at FF, with the register mean at 357.6 ps at SS; adc_clk, tx_clk and pclk at most 232.5 ps at SS. Best routed: 391.0 ps at SS (`layout_margin`); a trunk trial reached 342.5 ps at the clock-tree stage (`cts_trunk`, not adopted) | `release_1_0` (`make targets`), `2fd4826` |
+| Insertion delay | 350 ps | core_clk 393.6 ps at SS (miss), 308.7 ps at TT, 262.3 ps at FF, with the register mean at 357.6 ps at SS; adc_clk, tx_clk and pclk at most 232.5 ps at SS. Best routed: 391.0 ps at SS (`layout_margin`); the trunk of release 1.1, not yet adopted, reached 317.5 ps at the clock-tree stage (`cts_trunk_taps`) and 344.0 ps routed without ECO (`trunk_routed`) | `release_1_0` (`make targets`), `2fd4826` |
 | Scheduled offsets (SRAM -80 ps SS / -58 ps FF, correlator reference -40 / -29 ps) | within 15 ps, at most 150 ps | every offset within 11.9 ps at SS and FF (ten banks within 6.5 ps, Gram macro 11.8 ps, correlator group 11.9 ps); table in `doc/offsets.rst` | `release_1_0` (`make targets`, `make offsets-table`), `2fd4826` |
 | Hold-buffer area | under 10% of cell area | 3.90% (9,106 buffers, 665.8 um2) | `release_1_0` (`make targets`), `2fd4826` |
 | SLVT share | at most 32% of cells | 4.9% (6,078 cells) | `release_1_0` (`make targets`), `2fd4826` |
