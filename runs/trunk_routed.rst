@@ -79,9 +79,39 @@ Three ways were tried beside this trial:
 
 - Setting M6 to M7 as the range of every non-leaf clock net in the global-route stage (trial trunk7) overflowed: after more than 90 extra iterations, with the router turning off the clock rule on 21 nets, it was stopped. The leaf balance's 1,704 delay buffers stand in stacks at their leaf drivers, and every net between two of them is a non-leaf clock net that would climb to M6.
 - Routing the trunk's 31 nets alone with ``grt::add_net_to_route`` on M6 and M7 before the full route (trial trunk8) put their guides on M6 and M7 in a separate session, which keeps every other net's guides, but the full route that followed routed them again on M4 and M5.
-- Holding the trunk's nets as special nets through the full route, after routing them alone on M6 and M7 (trial trunk9, ``flow/route_rules.tcl``), leaves them out of the full route (120,906 nets routed against 120,937). This trial reached the end of global route; its detailed route was not run.
+- Holding the trunk's nets as special nets through the full route, after routing them alone on M6 and M7 (trial trunk9, ``flow/route_rules.tcl``), leaves them out of the full route (120,906 nets routed against 120,937) and keeps their guides on M6 and M7. The stage's own repair then read the trunk without wire, because the router keeps the routes of its last call only, so the registers' clocks looked early against the macros' chains. Its repair worked on hold at the macro inputs (-14.2 ps at u_ref_a0.u_macro/wd_in[73]) and ran for over 55 minutes against 21.5 for the whole stage of this trial, and it was stopped.
+
+The gain of M6 and M7 was measured without that repair. The same clock-tree database was routed globally in a session of its own with ``flow/route_rules.tcl`` (trunk alone on M6 and M7, then the full route) and written out, and a new session estimated every net from the guides in the database:
+
+.. code-block:: text
+
+   clktrunk_centre_y clock_trunk {'M1': 4, 'M2': 4, 'M3': 4, 'M4': 4, 'M5': 4, 'M6': 168, 'M7': 92}
+   clktrunk_1_0_y clock_trunk {'M1': 3, 'M2': 3, 'M3': 3, 'M4': 3, 'M5': 3, 'M6': 101, 'M7': 121}
+   clock: core_clk slow sinks 12639  insertion min  247.8 mean  288.6 max  318.3  skew  70.4 ps
+   clock: core_clk fast sinks 12639  insertion min  154.8 mean  182.6 max  201.7  skew  46.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route parasitics, SS
+     - Trunk on M4 and M5 (this trial)
+     - Trunk on M6 and M7
+   * - core_clk mean and latest register
+     - 323.8 and 351.9 ps
+     - 288.6 and 318.3 ps
+   * - Level-1 outputs
+     - 129.0 to 148.8 ps
+     - 109.8 to 119.7 ps
+   * - Strip tap clktrunk_strip_tap_0
+     - 211.1 ps
+     - 154.5 ps
+   * - Worst offset error
+     - 32.1 ps (Gram macro early)
+     - 28.4 ps (capture banks late)
+
+Both columns include the 16 correlator reference registers in min and skew. On this trial the global-route estimate read the latest register 7.9 ps and the mean 14.9 ps later than the sign-off extraction of the routed design, so the trunk on M6 and M7 should land near 310 ps at sign-off, if the global-route stage's repair reads the trunk with its wires. The capture chains then come 22 to 27 ps late, because their nets stay on the layers of the full route, and the ECO's retune has to cover that.
 
 Not checked
 -----------
 
-The ECO, the reroute, the threshold-voltage ECO and a full sign-off run were not run, so the trial says nothing of the final offsets, setup and hold. The macro input hold at FF, IR drop and the scan-mode clock figures beyond the sign-off clocks check were not looked at. Trial trunk9 was not routed in detail, so no figure of a trunk on M6 and M7 is measured.
+The ECO, the reroute, the threshold-voltage ECO and a full sign-off run were not run, so the trial says nothing of the final offsets, setup and hold. The macro input hold at FF, IR drop and the scan-mode clock figures beyond the sign-off clocks check were not looked at. No trunk on M6 and M7 was routed in detail, so its figures are global-route estimates only.

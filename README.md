@@ -6,7 +6,7 @@ Kagera-ORX is the dual-band observation analyzer of a multiband base-station tra
 
 **Status: release 1.0 (commit `2fd4826`), SIGNOFF PASS, not signed off in full.** One `make signoff` from a fresh clone of `2fd4826` with an empty build folder (run `release_1_0`, `runs/release_1_0.rst`, 4 h 32 min at the default threads) built the block to GDS, ECOs included, and read `SIGNOFF PASS kagera_orx: 29 passed` with setup +3.94 ps at SS and hold +4.73 ps at FF. The project's own checks on that database meet core_clk skew (65.6 ps at SS, 55.6 ps at FF), every scheduled offset (within 11.9 ps of its schedule at SS and FF), hold buffers, SLVT share, outline, scan shift and the reset X check, and miss core_clk insertion (393.6 ps at SS against 350 ps), so `make signoff` ends with that failure and the block is not signed off in full. The miss has had six attempts and stays in `signoff/pending` with its best figure and cause, and the release goes on from this database, as do the hand-off views in `views/`, `doc/offsets.rst` and the figures below.
 
-Release 1.1, which replaces the top of the core_clk tree with a trunk of its own, is not yet made. The trunk is in the flow behind `KAGERA_CLOCK_TRUNK=1` and off by default. On the release placement it reads 317.5 ps at SS at the clock-tree stage with every offset within 9.3 ps (run `cts_trunk_taps`), and a routed trial without ECO reads 344.0 ps on the sign-off extraction with skew 58.4 ps and port skew 28.8 ps (run `trunk_routed`). That is within 350 ps but over the 335 ps that the plan asks before adoption, and the trunk there ran on M4 and M5 instead of M6 and M7. Release 1.0 stays the release until a clean-checkout `make signoff` signs the trunk off.
+Release 1.1, which replaces the top of the core_clk tree with a trunk of its own, is not yet made. The trunk is in the flow behind `KAGERA_CLOCK_TRUNK=1` and off by default. On the release placement it reads 317.5 ps at SS at the clock-tree stage with every offset within 9.3 ps (run `cts_trunk_taps`), and a routed trial without ECO reads 344.0 ps on the sign-off extraction with skew 58.4 ps and port skew 28.8 ps (run `trunk_routed`). That is within 350 ps but over the 335 ps that the plan asks before adoption, and the trunk there ran on M4 and M5 instead of M6 and M7. Routed on M6 and M7, the same tree reads 318.3 ps on global-route parasitics against 351.9 ps on M4 and M5, but the global-route stage's repair does not yet see the trunk's wires in that mode. Release 1.0 stays the release until a clean-checkout `make signoff` signs the trunk off.
 
 ## Targets and results
 
