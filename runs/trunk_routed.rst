@@ -109,6 +109,8 @@ The gain of M6 and M7 was measured without that repair. The same clock-tree data
      - 32.1 ps (Gram macro early)
      - 28.4 ps (capture banks late)
 
+A reroute of the trunk's nets inside the incremental mode of the router, after the full route and with the range set to M6 and M7, kept them on M4 and M5, because that mode keeps the layer range of its start. A new session that loads the guides, on the other hand, estimates every net from them, as the table's second column shows. A stage that routes globally and writes the database before the repair's own session would therefore give the repair the trunk's wires, and that is the next step before a release run.
+
 Both columns include the 16 correlator reference registers in min and skew. On this trial the global-route estimate read the latest register 7.9 ps and the mean 14.9 ps later than the sign-off extraction of the routed design, so the trunk on M6 and M7 should land near 310 ps at sign-off, if the global-route stage's repair reads the trunk with its wires. The capture chains then come 22 to 27 ps late, because their nets stay on the layers of the full route, and the ECO's retune has to cover that.
 
 Not checked
