@@ -176,7 +176,7 @@ Coefficient stream
 
 A beat moves when coef_valid and coef_ready are both high at a rising edge of core_clk. coef_data, coef_valid and coef_last are registered and stay stable until the beat is accepted. A coefficient set is twelve beats in the order c[0] to c[11] of the basis terms in :doc:`plan`, and the twelfth carries coef_last. coef_valid may go low between beats of a set.
 
-The receiver must take a set to be the twelve most recently accepted beats that end with a beat carrying coef_last, and must discard any earlier beats. A core reset or CTRL.ABORT can cut a burst short, and a cut burst never ends with coef_last, so this rule also realigns the receiver after such a cut. An adc or tx reset never cuts a burst. Because core_rst_n reaches the output register through its reset synchronizer, coef_valid falls within four core_clk cycles after core_rst_n is asserted, and then stays low until core_rst_n is released and the next set is ready. A beat accepted in those cycles counts normally, so a set whose twelfth beat is accepted there is whole.
+The receiver must take a set to be the twelve most recently accepted beats that end with a beat carrying coef_last, and must discard any earlier beats. A core reset or CTRL.ABORT can cut a burst short, and a cut burst never ends with coef_last, so this rule also realigns the receiver after such a cut. An adc or tx reset never cuts a burst. Because core_rst_n reaches the output register through its reset synchronizer, coef_valid falls within four core_clk cycles after core_rst_n is asserted, and then stays low until core_rst_n is released and the next set is ready. A beat accepted in those cycles counts normally, also at the edge where the reset clears the output, so a set whose twelfth beat is accepted there is whole and counted in CAPTURE_COUNT.
 
 ADC and reference streams
 -------------------------
@@ -186,7 +186,7 @@ The streams have no valid signal. The block samples adc_data and both reference 
 Registers
 ---------
 
-All registers are 32 bits wide in the pclk domain. Unmapped addresses read as zero and ignore writes, without an error.
+All registers are 32 bits wide in the pclk domain. Unmapped addresses read as zero and ignore writes, without an error. Bits outside the listed fields read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,7 @@ All registers are 32 bits wide in the pclk domain. Unmapped addresses read as ze
      - STATUS
      - RO, W1C
      - 0
-     - bit 0 BUSY, bits 3:1 PHASE (0 idle, 1 capture, 2 align, 3 fit, 4 solve and output), bit 4 DONE (also set with SOLVE_FAIL), bit 5 ALIGN_EDGE, bit 6 SOLVE_FAIL, bit 7 ABORT, bit 8 CONT_ACTIVE, bit 9 COMMIT_PENDING, bit 10 CORE_IN_RESET. Bits 7:4 are sticky and cleared by writing 1.
+     - bit 0 BUSY, bits 3:1 PHASE (0 idle, 1 capture, 2 align, 3 fit, 4 solve and output), bit 4 DONE (also set with SOLVE_FAIL), bit 5 ALIGN_EDGE, bit 6 SOLVE_FAIL, bit 7 ABORT, bit 8 CONT_ACTIVE, bit 9 COMMIT_PENDING, bit 10 CORE_IN_RESET. Bits 7:4 are sticky and cleared by writing 1. An event that arrives in the cycle of a write of 1 to its bit stays set.
    * - 0x00C
      - IRQ_ENABLE
      - RW
@@ -280,7 +280,7 @@ All registers are 32 bits wide in the pclk domain. Unmapped addresses read as ze
      - DBG_CMD
      - WO
      - 0
-     - bit 0 READ, bit 1 WRITE
+     - bit 0 READ, bit 1 WRITE, bits 31:2 are ignored
    * - 0x050 to 0x05C
      - DBG_DATA0 to DBG_DATA3
      - RW
@@ -305,7 +305,7 @@ CTRL and DBG_CMD are core-side registers. Every other register is served in the 
      - Outcome
    * - Write to CTRL or DBG_CMD
      - core_rst_n asserted, or its release not yet seen in the pclk domain (STATUS.CORE_IN_RESET = 1)
-     - completes at once with PSLVERR, no effect
+     - completes with PSLVERR, no effect. Set up while STATUS.CORE_IN_RESET reads 1, it takes no wait state, and set up in the two pclk cycles before, at most two
    * - Write to CTRL
      - a previous CTRL command still crossing
      - pready stays low until it has been taken, then the write completes without error
@@ -328,8 +328,8 @@ CTRL and DBG_CMD are core-side registers. Every other register is served in the 
      - any phase
      - the engine stops, a burst in progress is cut (no coef_last), continuous mode ends, STATUS.ABORT is set
    * - CTRL.ABORT
-     - engine idle
-     - no effect, STATUS.ABORT stays 0
+     - engine idle (STATUS.BUSY = 0)
+     - no effect, STATUS.ABORT stays 0, and beats that the output still holds leave normally
    * - CTRL.ABORT with other action bits
      - any
      - ABORT is taken, START, CONT and REFIT are ignored, COMMIT is still applied
@@ -337,7 +337,7 @@ CTRL and DBG_CMD are core-side registers. Every other register is served in the 
      - engine idle
      - pready low until the access is done in the core, then completes without error. A read loads DBG_DATA0 to DBG_DATA3.
    * - DBG_CMD
-     - engine busy (any phase, or a burst not yet accepted)
+     - engine busy (STATUS.BUSY = 1)
      - completes with PSLVERR after the round trip, no access
    * - DBG_CMD
      - core reset asserted while waiting
@@ -358,7 +358,7 @@ CTRL and DBG_CMD are core-side registers. Every other register is served in the 
 Interrupt
 ~~~~~~~~~
 
-irq is high while any of STATUS bits 7:4 is set together with its IRQ_ENABLE bit. Software clears it by writing 1 to the STATUS bit.
+irq is high while any of STATUS bits 7:4 is set together with its IRQ_ENABLE bit. It is registered, so it follows both by one pclk cycle. Software clears it by writing 1 to the STATUS bit.
 
 Resets
 ------
@@ -384,4 +384,4 @@ Each reset must be held low for at least the minimum length in the table, which 
      - register file, APB bridge, pclk sides of the handshakes
      - 40 ns (four pclk cycles)
 
-No port accepts a transfer while the logic behind it is in reset. A register access that starts while presetn is asserted, or in the first four pclk cycles after its release, waits with pready low until the register file has left reset and then completes normally. A core-side access completes with PSLVERR until STATUS.CORE_IN_RESET reads 0.
+No port accepts a transfer while the logic behind it is in reset. A register access that starts while presetn is asserted, or in the first four pclk cycles after its release, waits with pready low until the register file has left reset and then completes normally. A transfer in progress when presetn is asserted waits with pready low and is served again from its access phase once the register file has left reset. A command or debug request that is still crossing is lost. pready, pslverr and irq are low from the moment presetn is asserted. A core-side access completes with PSLVERR from the moment core_rst_n is asserted until STATUS.CORE_IN_RESET reads 0.

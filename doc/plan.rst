@@ -51,7 +51,7 @@ All 11 macros are single-port, clocked by core_clk, with one cycle of read laten
      - reference sample n = 1024k + 4w + i in word w of bank k, bits [32i+31:32i], i = 0 to 3
    * - gram
      - fakeram7_128x64
-     - words 0 to 77 hold the upper triangle of the Gram matrix, row by row. Words 78 to 89 hold the cross vector. Words 90 to 127 are solver workspace.
+     - words 0 to 77 hold the upper triangle of the Gram matrix, row by row. Words 78 to 89 hold the cross vector. Words 90 to 127 are not used by the engine.
 
 In operation only the engine writes the macros. The debug window reads and writes any word while the engine is idle. The kit provides no model for fakeram7_128x64, so the project supplies one (``tb/models/fakeram7_128x64.sv``). The macros' Liberty views are typical only, so their timing carries a 10% derate and every figure that rests on it is an estimate.
 
@@ -65,7 +65,7 @@ A capture runs in four phases on core_clk. The sequencer takes the committed set
 3. Fit. Each pass streams the 2,727 observation samples of the target band through unfolder, phase tracker and basis generator, and each of the GRAM_COLUMNS columns accumulates one of the 90 entries. ceil(90 / GRAM_COLUMNS) passes fill the Gram macro.
 4. Solve and output. The solver factors the Gram matrix in place with diagonal loading, solves for the twelve coefficients, rotates the three x_o^2 x_b* coefficients by -2 theta_o and sends twelve beats, the last with coef_last. A non-positive pivot ends the capture with STATUS.SOLVE_FAIL and no beats.
 
-CTRL.REFIT runs phases 2 to 4 on the present memory contents. In continuous mode (CTRL.START with CTRL.CONT) the next capture starts when the fit ends, so phase 1 of capture k+1 runs beside phase 4 of capture k, and align k+1 follows it. Fit k+1 waits until the last beat of capture k has been accepted. When its solve starts, phase 4 copies DIAG_LOAD, TARGET and both peak phases into registers of its own, so a commit or an align of the next capture cannot change a solve in progress.
+CTRL.REFIT runs phases 2 to 4 on the present memory contents. In continuous mode (CTRL.START with CTRL.CONT) the next capture starts when the fit ends, so phase 1 of capture k+1 runs beside phase 4 of capture k, and align k+1 follows it. Fit k+1 waits until solve k has ended (solve_done, which also follows SOLVE_FAIL). When its solve starts, phase 4 copies DIAG_LOAD, TARGET and both peak phases into registers of its own, so a commit or an align of the next capture cannot change a solve in progress.
 
 Cycle counts
 ~~~~~~~~~~~~
@@ -230,7 +230,7 @@ Every crossing is listed with its scheme in ``signoff/kagera_orx.toml``, and the
 
 The core-side pointer and busy synchronizers are also cleared by the read side's reset hold (adc_reset_pending, tx_reset_pending), a core_clk flop that the entries list as a clear. Synthesis merges the top bit of the CAPTURE_COUNT Gray copy with the equal top bit of the binary count, so both are named.
 
-In both modes a path from another clock into a first synchronizer stage, a FIFO entry or held handshake data is bounded to 1 ns with ``set_max_delay -ignore_clock_latency`` and has no hold check. Each synchronizer bound starts only in the clocks that cross into that stage, so the destination reset that clears the stage keeps its ordinary setup and hold checks, and no exception lies inside one clock. The four reset ports are bounded to 2 ns. The check judges structure only. Gray coding and the stability of held data follow from the unit designs above, and the testbench runs ``ingest``, ``commit`` and ``resets`` exercise these crossings in simulation.
+In both modes a path from another clock into a first synchronizer stage, a FIFO entry or held handshake data is bounded to 1 ns with ``set_max_delay -ignore_clock_latency`` and has no hold check. Each synchronizer bound starts only in the clocks that cross into that stage, so the destination reset that clears the stage keeps its ordinary setup and hold checks, and no exception lies inside one clock. The four reset ports are bounded to 2 ns, and presetn and core_rst_n to pready, pslverr and irq, which they force without a clock edge, to 2 ns from pin to pin. The check judges structure only. Gray coding and the stability of held data follow from the unit designs above, and the testbench runs ``ingest``, ``commit`` and ``resets`` exercise these crossings in simulation.
 
 You can run the check on a placed database before the final one exists. Point ``results`` at a folder (DIR below) that holds links named ``6_final.odb`` to the placed database and ``1_2_yosys.v`` to the synthesized netlist.
 

@@ -6,7 +6,7 @@ The top-level testbench ``tb/kagera_orx_tb.sv`` drives kagera_orx through its po
 Testbench
 ---------
 
-The APB master drives and samples on the falling edge of pclk and runs transfers back to back. Register reads must complete without a wait state and without PSLVERR unless a check expects otherwise. CTRL and DBG_CMD writes may wait, as the interface allows.
+The APB master drives and samples on the falling edge of pclk and runs transfers back to back. Register reads must complete without a wait state and without PSLVERR unless a check expects otherwise. CTRL and DBG_CMD writes may wait, as the interface allows. A monitor checks every transfer that completes (psel, penable and pready high at a pclk edge) in every run. None may complete while presetn is asserted or in the first four pclk edges after its release, and a CTRL or DBG_CMD write must end with PSLVERR from the assertion of core_rst_n until four pclk edges after its release.
 
 The coefficient receiver drives coef_ready high, at random, or low for a stall. Its monitor is never reset with the block. It keeps the last twelve accepted beats, and at every beat with coef_last it compares those twelve with the set that the run expects next: one model set, either of two model sets, or any set of the right form. A set of other than twelve beats since the previous coef_last fails unless a cut burst came before it. coef_valid must be low from the fifth core cycle of a core reset to its end, because the reset reaches the output register through its synchronizer.
 
@@ -60,7 +60,7 @@ Runs
      - Full-scale samples at the start of the capture, and an all-zero capture with no diagonal loading (SOLVE_FAIL, its irq with only SOLVE_FAIL enabled, and no beats), each bit for bit.
      - first review finding 4, SOLVE_FAIL
    * - ``+test=commit``
-     - Continuous mode on exact captures. A set with the other target band and another loading is committed during fit 1, and coef_ready is held low for 12,000 cycles while capture 2 and its align run. Sets 1 and 2 must match their own models. Three more automatic starts each meet a train of commits that alternate between two sets (NCO_A 0x3FFF_FFFF and 0x4000_0000, other target, tracking, shift and loading), and each set must match one of the two models. The restart of the stream clocks moves by 1 ns from start to start.
+     - Continuous mode on exact captures. A set with the other target band and another loading is committed during fit 1, and coef_ready is held low for 12,000 cycles while capture 2 and its align run. Sets 1 and 2 must match their own models. Three more automatic starts each meet a train of commits that alternate between two sets (NCO_A 0x3FFF_FFFF and 0x4000_0000, other target, tracking, shift and loading), and each set must match one of the two models. The restart of the stream clocks moves by 1 ns from start to start. The last beat of set 5 is held while capture 6 waits for its streams and is first offered coef_ready at the fourth core edge after an ABORT write completes, the edge at which the flush clears the output. It must transfer, and CAPTURE_COUNT must count the set.
      - first review finding 3, second review case 2
    * - ``+test=burst_reset``
      - The edge case, with its band A peak in the last lag of the window. core_rst_n at its minimum length after beat 1, 2, ... 11 of a burst, each followed by a commit and REFIT. The beats before each cut match the model and no cut burst ends with coef_last. The twelfth burst runs whole through an adc and a tx reset, with no STATUS.ABORT, and a core reset follows its last beat. That set, the lags, phases, ALIGN_EDGE with its irq and the 90 Gram words match the model bit for bit, and CAPTURE_COUNT must count the set.
@@ -69,13 +69,13 @@ Runs
      - tx_rst_n and adc_rst_n alone, each 1 us into a capture, then a capture started after idle and one started in the first pclk cycle after the reset. STATUS.ABORT is set, and the next capture is whole, fresh and does not hang.
      - second review case 1
    * - ``+test=resets +domain=core``
-     - core_rst_n at 40 ns, started in eight consecutive core cycles of a capture, with START in the first pclk cycle after each and a fresh capture after. During a longer reset CORE_IN_RESET reads 1, BUSY and PHASE read 0, CTRL and DBG_CMD writes end at once with PSLVERR and the shadows keep their values. A core reset during a debug read must not hang it. presetn alone at 40 ns in mid-capture: an access in the first pclk cycle completes, the registers return to their reset values, and the next capture is fresh.
+     - core_rst_n at 40 ns, started in eight consecutive core cycles of a capture, with START in the first pclk cycle after each and a fresh capture after. During a longer reset CORE_IN_RESET reads 1, BUSY and PHASE read 0, CTRL and DBG_CMD writes end at once with PSLVERR and the shadows keep their values. A core reset during a debug read must not hang it. presetn alone at 40 ns in mid-capture: an access in the first pclk cycle completes, the registers return to their reset values, and the next capture is fresh. Then presetn and core_rst_n are each asserted 0.5, 5 and 9.5 ns after a pclk edge, with a transfer set up right after the next edge. Under presetn a write and a read of NCO_A and a START with COMMIT wait and complete normally after the reset: the write takes effect, the read returns 0 and the START starts a capture. Under core_rst_n, START with COMMIT and DBG_CMD end with PSLVERR, and the engine stays idle.
      - resets, APB outcomes
    * - ``+test=resets +domain=adc``, ``+test=resets +domain=tx``
      - The stream reset at its minimum length, started in eight consecutive cycles of its clock during a capture, with START in the first pclk cycle after it. STATUS.ABORT is set and the next capture is whole and fresh.
      - resets
    * - ``+test=resets +domain=all +seed=7``
-     - All four resets together, each from a random start within 10 ns and of a random length between its minimum and twice it, at a random point of a capture, then an access in the first pclk cycle and the reset values. Then an exact capture in which adc_rst_n and tx_rst_n, each alone and at its minimum length, are pulsed in align, in fit and during the burst (adc_rst_n after beat 5, tx_rst_n after beat 8). None may abort the engine, and the set, results and Gram words must match the model.
+     - All four resets together, each from a random start within 10 ns and of a random length between its minimum and twice it, at a random point of a capture, then an access in the first pclk cycle and the reset values. Then an exact capture in which adc_rst_n and tx_rst_n, each alone and at its minimum length, are pulsed in align, in fit and during the burst (adc_rst_n after beat 5, tx_rst_n after beat 8). The last beat is held until STATUS reads DONE and is then taken at the edge at which a core reset, asserted 2.5 core cycles before, clears the output. None may abort the engine, the set, results and Gram words must match the model, and CAPTURE_COUNT must count the set.
      - resets from a random state, adc and tx resets after the capture phase
 
 Run time
@@ -203,7 +203,7 @@ A few checks are there mainly to reach code that the cases leave out:
 - ``+test=ingest`` stops adc_clk in a capture and sends ABORT and START. The engine must stay busy in phase 1 until adc_clk runs again, and the capture that follows must be whole and fresh.
 - ``+test=startup`` runs the all-zero case with TRACK_ENABLE clear. The loop sees no phase error there, so the model's outcome must stand.
 - ``+test=burst_reset`` asserts the core reset after beat 6 with test_mode high. The reset synchronizers are bypassed, so coef_valid must be low after the first core_clk edge.
-- ``+test=resets +domain=core`` asserts core_rst_n while a second CTRL write waits for the first to cross. The waiting write must end with PSLVERR, and the engine must stay idle.
+- ``+test=resets +domain=core`` asserts core_rst_n 1 ns after a CTRL write completes, while a second CTRL write waits for the first to cross. The waiting write must end with PSLVERR, and the engine must be idle after the reset.
 
 Code that no input reaches is excluded in ``signoff/kagera_orx.toml``, each entry with its reason:
 

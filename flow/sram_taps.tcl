@@ -116,15 +116,20 @@ proc kagera_build_chain {short sink_pins stages last_size} {
   set input_net [[[$block findInst [dict get $::kagera_chain_start $short]] findITerm Y] getNet]
   lassign [kagera_driver_xy $input_net] x0 y0
 
-  # Put the last stage beside its sinks
+  # Put the last stage of a trunk chain beside its sinks
   # The last net carries the sinks' pin load (25 fF for a macro), and its wire delay does not
   # scale between the corners, which left the far capture chains 15 to 23 ps late at FF in a
-  # first trunk trial when the stages were spread evenly to the sink.
+  # first trunk trial when the stages were spread evenly to the sink. Without the trunk the
+  # stages are spread evenly short of the sink.
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set reach [expr {$length > 0 ? max(0.0, 1.0 - 3.0 * [$block getDbUnitsPerMicron] / $length) : 1.0}]
   for {set stage 0} {$stage < $stages} {incr stage} {
     set size [expr {$stage == $stages - 1 ? $last_size : "BUFx12f_ASAP7_75t_L"}]
-    set fraction [expr {$reach * ($stage + 1.0) / $stages}]
+    if {$::env(KAGERA_CLOCK_TRUNK)} {
+      set fraction [expr {$reach * ($stage + 1.0) / $stages}]
+    } else {
+      set fraction [expr {($stage + 1.0) / ($stages + 1.0)}]
+    }
     set buffer [odb::dbInst_create $block [$db findMaster $size] sram_chain_${short}_$stage]
     $buffer setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
     $buffer setPlacementStatus PLACED
@@ -342,9 +347,9 @@ for {set round 0} {$round < 4} {incr round} {
 
 # Size the last stage
 # Every chain tries each size of its last buffer, and keeps the one with the smallest error over
-# both corners among those that hold its sinks' clock slew under the ECO's SS threshold for the
-# 60 ps TT limit. A macro clock pin is 25 fF, which a BUFx2 at the end of a long last segment
-# cannot drive within it.
+# both corners. With the trunk, only sizes that hold its sinks' clock slew under the ECO's SS
+# threshold for the 60 ps TT limit count. A macro clock pin is 25 fF, which a BUFx2 at the end
+# of a long last segment cannot drive within it.
 set slew_limit [expr {double($::env(KAGERA_ECO_CLOCK_SLEW_SS))}]
 set best {}
 foreach size {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L} {
@@ -358,7 +363,7 @@ foreach size {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASA
   dict for {inst_name chain} $chains {
     set error [lindex [dict get $errors $inst_name] 2]
     set slew [tcl::mathfunc::max {*}[lmap pin [lindex $chain 4] {get_property $pin slew_max}]]
-    if {$slew > $slew_limit} {
+    if {$::env(KAGERA_CLOCK_TRUNK) && $slew > $slew_limit} {
       set error [expr {$error + 1000.0}]
     }
     if {![dict exists $best $inst_name] || $error < [lindex [dict get $best $inst_name] 1]} {

@@ -5,7 +5,9 @@ module orx_apb_regs #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_asserted,
   input  logic         core_in_reset,
+  input  logic         core_rst_asserted,
 
   input  logic [11:0]  paddr,
   input  logic         psel,
@@ -81,6 +83,12 @@ module orx_apb_regs #(
   logic        setup;
   logic        register_write;
   logic [31:0] read_value;
+  logic        ready_reg;
+  logic        error_reg;
+  logic        core_write;
+  logic        command_done;
+  logic        debug_request;
+  logic        irq_reg;
 
   // shadow settings
   logic [31:0] nco_a;
@@ -123,23 +131,25 @@ module orx_apb_regs #(
   always_ff @(posedge clk) begin
     if (rst) begin
       bus_state <= BUS_IDLE;
-      pready <= 1'b0;
-      pslverr <= 1'b0;
+      ready_reg <= 1'b0;
+      error_reg <= 1'b0;
+      core_write <= 1'b0;
       prdata <= 32'd0;
     end else begin
       case (bus_state)
         BUS_IDLE: begin
+          core_write <= setup & pwrite & (word == ADDR_CTRL || word == ADDR_DBG_CMD);
           if (setup) begin
             if (!pwrite) begin
               prdata <= read_value;
-              pready <= 1'b1;
+              ready_reg <= 1'b1;
               bus_state <= BUS_DONE;
             end else if ((word == ADDR_CTRL || word == ADDR_DBG_CMD) && core_in_reset) begin
-              pready <= 1'b1;
-              pslverr <= 1'b1;
+              ready_reg <= 1'b1;
+              error_reg <= 1'b1;
               bus_state <= BUS_DONE;
             end else if (word == ADDR_CTRL && command_ready) begin
-              pready <= 1'b1;
+              ready_reg <= 1'b1;
               bus_state <= BUS_DONE;
             end else if (word == ADDR_CTRL) begin
               bus_state <= BUS_COMMAND;
@@ -148,31 +158,31 @@ module orx_apb_regs #(
             end else if (word == ADDR_DBG_CMD) begin
               bus_state <= BUS_DEBUG_SEND;
             end else begin
-              pready <= 1'b1;
+              ready_reg <= 1'b1;
               bus_state <= BUS_DONE;
             end
           end
         end
         BUS_DONE: begin
-          pready <= 1'b0;
-          pslverr <= 1'b0;
+          ready_reg <= 1'b0;
+          error_reg <= 1'b0;
           prdata <= 32'd0;
           bus_state <= BUS_IDLE;
         end
         BUS_COMMAND: begin
           if (core_in_reset) begin
-            pready <= 1'b1;
-            pslverr <= 1'b1;
+            ready_reg <= 1'b1;
+            error_reg <= 1'b1;
             bus_state <= BUS_DONE;
           end else if (command_ready) begin
-            pready <= 1'b1;
+            ready_reg <= 1'b1;
             bus_state <= BUS_DONE;
           end
         end
         BUS_DEBUG_SEND: begin
           if (core_in_reset) begin
-            pready <= 1'b1;
-            pslverr <= 1'b1;
+            ready_reg <= 1'b1;
+            error_reg <= 1'b1;
             bus_state <= BUS_DONE;
           end else if (debug_ready) begin
             bus_state <= BUS_DEBUG_WAIT;
@@ -180,12 +190,12 @@ module orx_apb_regs #(
         end
         BUS_DEBUG_WAIT: begin
           if (core_in_reset) begin
-            pready <= 1'b1;
-            pslverr <= 1'b1;
+            ready_reg <= 1'b1;
+            error_reg <= 1'b1;
             bus_state <= BUS_DONE;
           end else if (response_valid) begin
-            pready <= 1'b1;
-            pslverr <= response_error;
+            ready_reg <= 1'b1;
+            error_reg <= response_error;
             bus_state <= BUS_DONE;
           end
         end
@@ -200,15 +210,27 @@ module orx_apb_regs #(
   // Send CTRL on the edge that completes the transfer. Sent from the setup
   // phase, a START can reach an idle ingest early enough for the streams to
   // sample words before the write has completed.
-  assign command_send = (bus_state == BUS_DONE) & psel & penable & pwrite & (word == ADDR_CTRL) & ~pslverr & ~core_in_reset;
-  assign debug_send = (register_write & (word == ADDR_DBG_CMD) | (bus_state == BUS_DEBUG_SEND)) & ~core_in_reset & debug_ready;
+  assign command_done = (bus_state == BUS_DONE) & psel & penable & pwrite & (word == ADDR_CTRL) & ~error_reg & ~core_in_reset;
+  assign debug_request = (register_write & (word == ADDR_DBG_CMD) | (bus_state == BUS_DEBUG_SEND)) & ~core_in_reset & debug_ready;
+
+  // Hold requests and responses from the assertion of either reset
+  // The synchronized resets arrive two pclk edges after their pins. In between, no transfer may
+  // complete and no request may leave, so the flags gate the APB outputs and the request pulses
+  // without a clock edge. A CTRL or DBG_CMD write that is completing when core_rst_n is asserted
+  // ends with PSLVERR. What those edges load is cleared by the synchronized presetn, or is read
+  // only with a request, which does not leave.
+  assign command_send = command_done & ~rst_asserted & ~core_rst_asserted;
+  assign debug_send = debug_request & ~rst_asserted & ~core_rst_asserted;
+  assign pready = ready_reg & ~rst_asserted;
+  assign pslverr = (error_reg | ready_reg & core_write & core_rst_asserted) & ~rst_asserted;
+  assign irq = irq_reg & ~rst_asserted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       command_actions <= 5'd0;
       debug_command <= 2'd0;
     end else begin
-      if (command_send) begin
+      if (command_done) begin
         command_actions <= pwdata[4:0];
       end
       if (register_write && word == ADDR_DBG_CMD) begin
@@ -221,7 +243,7 @@ module orx_apb_regs #(
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_settings <= {32'd0, 32'd0, 3'd0, 10'd16, 16'd0, 9'h184, 4'd4, 31'd0};
-    end else if (command_send && pwdata[4]) begin
+    end else if (command_done && pwdata[4]) begin
       commit_settings <= {nco_a, nco_b, target, invert_b, invert_a, nominal, capture_delay,
                           track_enable, ki_shift, kp_shift, gram_shift, diag_load};
     end
@@ -386,9 +408,9 @@ module orx_apb_regs #(
   // interrupt
   always_ff @(posedge clk) begin
     if (rst) begin
-      irq <= 1'b0;
+      irq_reg <= 1'b0;
     end else begin
-      irq <= |(sticky & irq_enable);
+      irq_reg <= |(sticky & irq_enable);
     end
   end
 

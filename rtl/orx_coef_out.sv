@@ -24,6 +24,13 @@ module orx_coef_out (
   assign in_ready = !spare_valid;
   assign output_free = coef_ready || !coef_valid;
 
+  // Flag an accepted coef_last beat
+  // The flag has no reset, because a beat can still transfer at the edge where a reset or a flush
+  // clears the output, and that set is whole.
+  always_ff @(posedge clk) begin
+    last_accepted <= coef_valid && coef_ready && coef_last;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       coef_valid <= 1'b0;
@@ -32,10 +39,7 @@ module orx_coef_out (
       spare_valid <= 1'b0;
       spare_last <= 1'b0;
       spare_data <= 64'd0;
-      last_accepted <= 1'b0;
     end else begin
-      last_accepted <= coef_valid && coef_ready && coef_last;
-
       // the spare entry takes each beat offered while it is empty, so that its data flops load on
       // in_valid and in_ready alone and coef_ready reaches only the output register and
       // spare_valid; the entry is read only while spare_valid is set

@@ -81,7 +81,9 @@ module orx_control #(
 
   // resets
   logic p_rst;
+  logic p_rst_asserted;
   logic core_rst_pclk;
+  logic core_rst_asserted_pclk;
   logic p_rst_core;
   logic pclk_channel_rst;
   logic core_channel_rst;
@@ -90,28 +92,32 @@ module orx_control #(
     .clk         (core_clk),
     .rst_n_async (core_rst_n),
     .test_mode   (test_mode),
-    .rst         (core_rst)
+    .rst         (core_rst),
+    .in_reset    ()
   );
 
   orx_reset_sync u_pclk_reset (
     .clk         (pclk),
     .rst_n_async (presetn),
     .test_mode   (test_mode),
-    .rst         (p_rst)
+    .rst         (p_rst),
+    .in_reset    (p_rst_asserted)
   );
 
   orx_reset_sync u_core_reset_pclk (
     .clk         (pclk),
     .rst_n_async (core_rst_n),
     .test_mode   (test_mode),
-    .rst         (core_rst_pclk)
+    .rst         (core_rst_pclk),
+    .in_reset    (core_rst_asserted_pclk)
   );
 
   orx_reset_sync u_pclk_reset_core (
     .clk         (core_clk),
     .rst_n_async (presetn),
     .test_mode   (test_mode),
-    .rst         (p_rst_core)
+    .rst         (p_rst_core),
+    .in_reset    ()
   );
 
   // Both halves of every pclk and core handshake clear on either reset.
@@ -157,8 +163,10 @@ module orx_control #(
     .LAG_BITS     (LAG_BITS)
   ) u_apb_regs (
     .clk              (pclk),
-    .rst              (p_rst),
-    .core_in_reset    (core_rst_pclk),
+    .rst               (p_rst),
+    .rst_asserted      (p_rst_asserted),
+    .core_in_reset     (core_rst_pclk),
+    .core_rst_asserted (core_rst_asserted_pclk),
     .paddr            (paddr),
     .psel             (psel),
     .penable          (penable),

@@ -73,14 +73,16 @@ module orx_ingest (
     .clk         (adc_clk),
     .rst_n_async (adc_side_rst_n),
     .test_mode   (test_mode),
-    .rst         (adc_side_rst)
+    .rst         (adc_side_rst),
+    .in_reset    ()
   );
 
   orx_reset_sync u_tx_side_reset (
     .clk         (tx_clk),
     .rst_n_async (tx_side_rst_n),
     .test_mode   (test_mode),
-    .rst         (tx_side_rst)
+    .rst         (tx_side_rst),
+    .in_reset    ()
   );
 
   // See the stream resets in the core domain
@@ -88,14 +90,16 @@ module orx_ingest (
     .clk         (core_clk),
     .rst_n_async (adc_rst_n),
     .test_mode   (test_mode),
-    .rst         (adc_rst_core)
+    .rst         (adc_rst_core),
+    .in_reset    ()
   );
 
   orx_reset_sync u_tx_core_reset (
     .clk         (core_clk),
     .rst_n_async (tx_rst_n),
     .test_mode   (test_mode),
-    .rst         (tx_rst_core)
+    .rst         (tx_rst_core),
+    .in_reset    ()
   );
 
   // Hold each read side until its write side has been reset
@@ -107,14 +111,16 @@ module orx_ingest (
     .clk         (core_clk),
     .rst_n_async (~adc_side_rst),
     .test_mode   (test_mode),
-    .rst         (adc_side_rst_core)
+    .rst         (adc_side_rst_core),
+    .in_reset    ()
   );
 
   orx_reset_sync u_tx_side_core_reset (
     .clk         (core_clk),
     .rst_n_async (~tx_side_rst),
     .test_mode   (test_mode),
-    .rst         (tx_side_rst_core)
+    .rst         (tx_side_rst_core),
+    .in_reset    ()
   );
 
   always_ff @(posedge core_clk) begin

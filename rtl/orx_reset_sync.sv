@@ -5,7 +5,8 @@ module orx_reset_sync #(
   input  logic clk,
   input  logic rst_n_async,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic in_reset
 );
 
   logic [STAGES-1:0] release_chain;
@@ -31,5 +32,10 @@ module orx_reset_sync #(
 
   // Bypass for scan
   assign rst = test_mode ? ~rst_n_async : rst_late;
+
+  // Flag the reset from its assertion
+  // in_reset rises with the pin, through the asynchronous clear, and falls with rst. It may only
+  // gate outputs and request pulses that the synchronized reset clears two edges later anyway.
+  assign in_reset = test_mode ? ~rst_n_async : ~release_chain[STAGES-1] | rst_late;
 
 endmodule

@@ -39,9 +39,11 @@ APB access
 
 prdata, pready and pslverr are registered. An access to any register other than CTRL and DBG_CMD completes with pready high in the first cycle of the access phase, which is no wait state, and never with PSLVERR. A write to a pclk-domain register takes effect at the end of the setup phase. The register map and reset values are those of the interface specification. RESULT_LAG holds each band's absolute peak lag as a 12-bit two's complement number, which covers every lag from -16 to 1038 (NOMINAL 0 to 1023). The lag ports of the sequencer, bank read and aligner are 12 bits wide for the same reason (LAG_BITS).
 
-A write to CTRL sends the five action bits to the core. It completes without a wait state when the previous command has been acknowledged, and otherwise holds pready low until it has. The command is launched on the pclk edge that completes the transfer, not at the end of the setup phase. Launched from the setup phase, a START could reach an idle ingest quickly enough for both streams to sample words before the write had completed. From the completing edge, the first words of a capture are sampled at least 8 ns later. A write to DBG_CMD holds pready low for the whole round trip to the core. If the core is in reset when either is set up, or enters reset while either waits, the write completes at once with PSLVERR and has no effect.
+A write to CTRL sends the five action bits to the core. It completes without a wait state when the previous command has been acknowledged, and otherwise holds pready low until it has. The command is launched on the pclk edge that completes the transfer, not at the end of the setup phase. Launched from the setup phase, a START could reach an idle ingest quickly enough for both streams to sample words before the write had completed. From the completing edge, the first words of a capture are sampled at least 8 ns later. A write to DBG_CMD holds pready low for the whole round trip to the core. If core_rst_n is asserted when either is set up, or while either waits or completes, the write ends with PSLVERR and has no effect. Its request is held back from the assertion on, through the asynchronous stage of the core reset synchronizer in pclk, and the transfer completes once the reset is seen in pclk, at most two pclk cycles later.
 
-A transfer that starts while the register file itself is in reset (presetn asserted, or released less than four pclk edges ago) waits with pready low and completes normally once the reset has been released. The slave starts a transfer from its access phase when it did not see the setup phase.
+A transfer that starts while the register file itself is in reset (presetn asserted, or released less than four pclk edges ago) waits with pready low and completes normally once the reset has been released. A transfer in progress when presetn is asserted waits with pready low and is served again from its access phase once the register file has left reset. The slave starts a transfer from its access phase when it did not see the setup phase.
+
+The reset synchronizers assert their reset two clock edges after the pin, so that it reaches synchronous-reset flops and clock-gate enables only on an edge. In those two pclk edges the register file still runs. To keep any transfer from completing there, the asynchronous stage of each pclk synchronizer also gives a flag that rises with the pin and falls with the synchronized reset. The presetn flag forces pready, pslverr and irq low and holds back command and debug requests. The core_rst_n flag holds back the same requests and turns a CTRL or DBG_CMD write that completes into PSLVERR. Registers loaded in those two edges are cleared by the synchronized reset that follows.
 
 Settings
 ^^^^^^^^
@@ -81,7 +83,7 @@ Each handshake toggles a request flop in the source domain, synchronizes it with
 
 The status message carries the sticky events (DONE, ALIGN_EDGE, SOLVE_FAIL, ABORT), a flag that updates RESULT_LAG and RESULT_PHASE, and the levels BUSY, PHASE and CONT_ACTIVE. A message is sent whenever an event is pending or a level has changed and the previous message has been acknowledged. Events and levels of one message are sampled in the same core cycle, so the message that sets DONE at the end of a single capture also clears BUSY. While a core reset is seen in pclk, BUSY, PHASE and CONT_ACTIVE read 0 and CORE_IN_RESET reads 1. After presetn the core sends its levels again, and events that occurred while the register file was in reset are lost.
 
-CAPTURE_COUNT does not travel in the status message, because a core reset clears the core half of the handshake and would lose a message in flight. A 16-bit counter in the core domain (orx_capture_counter) counts the accepted coef_last beats and is cleared only by presetn seen in core_clk. It keeps a Gray copy of the count, which crosses into pclk through a 16-bit orx_sync and is decoded into CAPTURE_COUNT. Sets are at least twelve core cycles apart, which is longer than a pclk period, so the synchronizer always sees either the old or the new code. A set shows in CAPTURE_COUNT at most 4 pclk cycles after its coef_last beat is accepted, even if a core reset follows the beat at once.
+CAPTURE_COUNT does not travel in the status message, because a core reset clears the core half of the handshake and would lose a message in flight. A 16-bit counter in the core domain (orx_capture_counter) counts the accepted coef_last beats and is cleared only by presetn seen in core_clk. It keeps a Gray copy of the count, which crosses into pclk through a 16-bit orx_sync and is decoded into CAPTURE_COUNT. Sets are at least twelve core cycles apart, which is longer than a pclk period, so the synchronizer always sees either the old or the new code. A set shows in CAPTURE_COUNT at most 4 pclk cycles after its coef_last beat is accepted, even if a core reset or an abort clears the output at the edge of that beat.
 
 Resets
 ^^^^^^
@@ -92,16 +94,16 @@ Resets
    * - Reset
      - Effect on the control unit
    * - core_rst_n
-     - The sequencer, settings, debug window, status report and the core halves of the handshakes are reset. A command or debug request in flight is lost. The coefficient-set counter keeps its count. STATUS.CORE_IN_RESET is 1 from 2 pclk edges after assertion until 4 pclk edges after release. While it is 1, writes to CTRL and DBG_CMD complete at once with PSLVERR. Other registers keep their values and work normally.
+     - The sequencer, settings, debug window, status report and the core halves of the handshakes are reset. A command or debug request in flight is lost. The coefficient-set counter keeps its count. STATUS.CORE_IN_RESET is 1 from 2 pclk edges after assertion until 4 pclk edges after release. From the assertion until it reads 0, writes to CTRL and DBG_CMD complete with PSLVERR, without a wait state once it reads 1. Other registers keep their values and work normally.
    * - presetn
-     - The register file and the pclk halves of the handshakes are reset, and the core halves and the coefficient-set counter through presetn seen in core_clk. The engine keeps running and continuous mode goes on.
+     - The register file and the pclk halves of the handshakes are reset, and the core halves and the coefficient-set counter through presetn seen in core_clk. pready, pslverr and irq are low from the assertion, a transfer in progress is served again after the reset, and a command or debug request still crossing is lost. The engine keeps running and continuous mode goes on.
    * - adc_rst_n, tx_rst_n
      - Seen in core_clk through the ingest unit. During the capture phase (including the wait for idle streams) the capture is aborted, STATUS.ABORT is set and continuous mode ends. A solve or burst in progress completes. In any other phase there is no effect on the sequencer.
 
 Sequencer
 ^^^^^^^^^
 
-The sequencer runs a front part (capture, align, fit) and a solve part that can overlap in continuous mode. STATUS.PHASE shows the front part while it is active and solve and output (4) otherwise. BUSY is 1 while either part is active.
+The sequencer runs a front part (capture, align, fit) and a solve part that can overlap in continuous mode. STATUS.PHASE shows the front part while it is active and solve and output (4) otherwise. BUSY is 1 while either part is active. Phase 4 ends, with DONE and BUSY 0, when the output register has taken the twelfth beat, up to two beats before coef_last is accepted. CAPTURE_COUNT shows when the set has left.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +154,7 @@ The tracker gets theta0, the target band's peak phase. The next align pass start
      - 135,150
      - 74,330
 
-Every solve ends with STATUS.DONE. A solve that meets a non-positive pivot sets SOLVE_FAIL together with DONE and sends no beats.
+Every solve ends with STATUS.DONE. A solve that meets a non-positive pivot sets SOLVE_FAIL together with DONE and sends no beats. A failed solve does not end continuous mode.
 
 Conflicting requests
 ^^^^^^^^^^^^^^^^^^^^
@@ -197,7 +199,7 @@ Conflicting requests
      - same core cycle
      - the debug access is done first and the capture starts when it has finished
    * - DBG_CMD
-     - command other than exactly READ (1) or WRITE (2), macro above 10, or Gram word above 127
+     - bits 1:0 other than READ (1) or WRITE (2), macro above 10, or Gram word above 127
      - PSLVERR, no access
 
 Debug window

@@ -48,7 +48,7 @@ Ports
      - 1, 1
      - One-cycle pulses. solve_done ends every solve that is not aborted, and solve_fail is asserted with it after a failed pivot.
 
-orx_coef_out holds two entries. Its in_ready is a flop, and the spare entry loads every beat offered while it is empty (it is read only while its valid flag is set), so the block's coef_ready input reaches only the output register and the spare entry's valid flag. coef_data, coef_valid and coef_last on the block ports are flops, and a beat transfers at a rising edge where coef_valid and coef_ready are both high. Its last_accepted output pulses in the cycle after the beat with coef_last transfers.
+orx_coef_out holds two entries. Its in_ready is a flop, and the spare entry loads every beat offered while it is empty (it is read only while its valid flag is set), so the block's coef_ready input reaches only the output register and the spare entry's valid flag. coef_data, coef_valid and coef_last on the block ports are flops, and a beat transfers at a rising edge where coef_valid and coef_ready are both high. Its last_accepted output pulses in the cycle after the beat with coef_last transfers, also when a reset or abort clears the output at the edge of the transfer.
 
 Number formats
 ^^^^^^^^^^^^^^
@@ -236,3 +236,5 @@ tests/unit/solver/accuracy.py compares the model with numpy.linalg.solve on the 
      - 1.4e-7
 
 The error grows with the scaled condition number, not with the spread of the Gram diagonal, which the scaling removes. Coefficients of 128 or more saturate and are left out of the comparison.
+
+The table holds for loaded diagonal entries d_j from 2^12 to 2^31 - 1, the largest of them near full scale, and for coefficients with abs(c_j) sqrt(d_j) < 2^16, c_j in units of 1.0 (a coefficient of 123 needs d_j below 2.8e5). Beyond that bound the forward solution z, about abs(c_j) sqrt(d_j) / 2^15 for a single term, saturates at 2, the limit of its format, and the other coefficients lose accuracy because back substitution starts from z. Correlated terms add up in z, which stays in range while c^H A c < 2^32 with A the loaded Gram matrix. Diagonal entries below 2^12 saturate nothing, but the error grows as they shrink, because z keeps a fixed step of 2^-30.

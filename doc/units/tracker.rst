@@ -83,6 +83,8 @@ With rms magnitudes abs(obs) and abs(x_b), the detector gives abs(obs) abs(x_b) 
 
 At the defaults (KP_SHIFT 4, KI_SHIFT 8) and both signals at a quarter of full scale (rms magnitude 8,192), Kp is 0.049 and Ki is 3.8e-4, a damping factor of about 1.25 and a phase margin of about 55 degrees with the nine-sample delay. The loop stays stable up to about twice that product. For signals twice as large in both inputs, KP_SHIFT and KI_SHIFT should each be raised by 2.
 
+The defaults let the loop follow a carrier whose phase drifts during the pass. The loop also follows the phase pattern that PA memory and the other band's leakage put on the observation, which raises the fit residual. KP_SHIFT 6 with KI_SHIFT 12 suits a steady carrier better. In top-level simulations of two-band scenes with PA memory, cross-band products and a steady carrier phase, the defaults left the fit residual up to 8 dB above that with TRACK_ENABLE = 0 (-24.4 against -32.6 dB), and KP_SHIFT 6 with KI_SHIFT 12 came within 1 to 5 dB of it. With a carrier offset of 1e-5 cycles per sample, both settings gave a lower residual than TRACK_ENABLE = 0.
+
 Pipeline
 ''''''''
 
