@@ -341,14 +341,14 @@ Each budget below is the part of the period that lies outside the block. Inputs 
      - core_rst_n, adc_rst_n, tx_rst_n, presetn
      - asynchronous
      - none
-     - 2 ns maximum delay to the synchronizers, no hold check
+     - 2 ns maximum delay to the synchronizers, and from presetn and core_rst_n to pready, pslverr and irq, no hold check
 
 paddr[1:0] are not read, because the registers are word aligned. In functional mode scan_en and test_mode must be held low.
 
 Resets
 ------
 
-Each clock domain has its own active-low reset. A reset is asserted asynchronously into a reset synchronizer. The logic sees it from the second clock edge after assertion and leaves reset on the fourth edge after release. No order between the four resets is required. Each can be asserted alone at any time, and they can overlap in any order. At power-up, assert all four with every clock running, hold each for at least its minimum length and release them in any order.
+Each clock domain has its own active-low reset. A reset is asserted asynchronously into a reset synchronizer. The logic sees it from the second clock edge after assertion and leaves reset on the fourth edge after release. Only pready, pslverr and irq follow presetn, and pslverr core_rst_n, without a clock edge. No order between the four resets is required. Each can be asserted alone at any time, and they can overlap in any order. At power-up, assert all four with every clock running, hold each for at least its minimum length and release them in any order.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +371,7 @@ Each clock domain has its own active-low reset. A reset is asserted asynchronous
 
 Each minimum covers four cycles of the slowest clock that the reset clears through its own and its partners' synchronizers. The clocks must run while a reset is asserted, because every unit clock gate opens during reset so that gated units see their synchronous reset. If a stream clock is stopped during a reset, the core side of its FIFO stays in reset and no capture can start until that clock runs again.
 
-What a reset alone does to traffic is specified in :doc:`interface`. In short, an adc or tx reset aborts only a capture phase in progress, a core reset can cut a coefficient burst (the receiver keeps only a set whose twelfth beat carries coef_last), and presetn leaves the engine running. An APB access that starts within four pclk cycles of the release of presetn waits with pready low, and a core-side access completes with PSLVERR until STATUS.CORE_IN_RESET reads 0.
+What a reset alone does to traffic is specified in :doc:`interface`. In short, an adc or tx reset aborts only a capture phase in progress, a core reset can cut a coefficient burst (the receiver keeps only a set whose twelfth beat carries coef_last), and presetn leaves the engine running. An APB access that starts while presetn is asserted or within four pclk cycles of its release waits with pready low, and one in progress when presetn is asserted is served again after the reset. A write to CTRL or DBG_CMD completes with PSLVERR from the assertion of core_rst_n until STATUS.CORE_IN_RESET reads 0.
 
 test_mode must be low in operation. When it is high, each reset port drives its domain's logic directly and bypasses the synchronizer.
 

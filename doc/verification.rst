@@ -168,7 +168,7 @@ The table gives processor seconds for the bench before and after these changes, 
 
 The sign-off run of the new bench gave 65 s in all (``the runs took 65 s in all``), against 93 s for the old bench on a less loaded machine.
 
-The rest of the gap lay in the RTL. Verilator could not order the rows array of orx_booth_pair statically, because each compression level was computed from the one before it in the same array (its UNOPTFLAT warning), so it compared and copied the array of all four instances at every evaluation step. That array is now one array per level, proved equal to the old module by Yosys, and the sign-off bench gave 37.0 s for the twelve runs, against 70.5 s before the change on the same loaded machine.
+The rest of the gap lay in the RTL. Verilator could not order the rows array of orx_booth_pair statically, because each compression level was computed from the one before it in the same array (its UNOPTFLAT warning), so it compared and copied the array of all four instances at every evaluation step. That array is now one array per level, proved equal to the old module by Yosys, and the sign-off bench gave 37.0 s for the twelve runs, against 70.5 s before the change on the same loaded machine. With the reset and abort checks of ``resets`` and ``commit`` added, the twelve runs took 46.7 s in the ``bench-mutants`` run at commit ``d72e2db``, on three threads beside a layout run, and the tool notes that this is over 40 s.
 
 Model and cases
 ---------------
@@ -191,10 +191,10 @@ The sign-off tool measures line and branch coverage of ``rtl/`` over all twelve 
      - Covered
      - Required
    * - lines
-     - 99.7% (2,824 of 2,832)
+     - 99.7% (2,828 of 2,836)
      - 90%
    * - branches
-     - 98.8% (1,168 of 1,182)
+     - 98.8% (1,172 of 1,186)
      - 90%
 
 A few checks are there mainly to reach code that the cases leave out:
