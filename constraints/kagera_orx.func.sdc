@@ -95,12 +95,6 @@ set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n tx_rst_n presetn}]
 set_false_path -hold -from [get_ports {core_rst_n adc_rst_n tx_rst_n presetn}]
 
-# presetn and core_rst_n also force pready, pslverr and irq without a clock edge, through the
-# asynchronous stages of their pclk synchronizers, so that no transfer completes once either is
-# asserted. Those paths keep the 2 ns bound from pin to pin, so their bound adds the 4.5 ns output
-# delay that the endpoint takes off.
-set_max_delay [expr {2000 + 4500}] -ignore_clock_latency -from [get_ports {core_rst_n presetn}] -to [get_ports {pready pslverr irq}]
-
 # Crossings
 # Every first synchronizer stage (Gray pointers, request and acknowledge toggles, run and busy
 # levels) is bounded by one core_clk period, the faster clock on every crossing, so a Gray

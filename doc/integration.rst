@@ -341,7 +341,7 @@ Each budget below is the part of the period that lies outside the block. Inputs 
      - core_rst_n, adc_rst_n, tx_rst_n, presetn
      - asynchronous
      - none
-     - 2 ns maximum delay to the synchronizers, and from presetn and core_rst_n to pready, pslverr and irq, no hold check
+     - 2 ns maximum delay to the synchronizers, and in scan mode from presetn and core_rst_n to pready, pslverr and irq, no hold check
 
 paddr[1:0] are not read, because the registers are word aligned. In functional mode scan_en and test_mode must be held low.
 

@@ -230,7 +230,7 @@ Every crossing is listed with its scheme in ``signoff/kagera_orx.toml``, and the
 
 The core-side pointer and busy synchronizers are also cleared by the read side's reset hold (adc_reset_pending, tx_reset_pending), a core_clk flop that the entries list as a clear. Synthesis merges the top bit of the CAPTURE_COUNT Gray copy with the equal top bit of the binary count, so both are named.
 
-In both modes a path from another clock into a first synchronizer stage, a FIFO entry or held handshake data is bounded to 1 ns with ``set_max_delay -ignore_clock_latency`` and has no hold check. Each synchronizer bound starts only in the clocks that cross into that stage, so the destination reset that clears the stage keeps its ordinary setup and hold checks, and no exception lies inside one clock. The four reset ports are bounded to 2 ns, and presetn and core_rst_n to pready, pslverr and irq, which they force without a clock edge, to 2 ns from pin to pin. The check judges structure only. Gray coding and the stability of held data follow from the unit designs above, and the testbench runs ``ingest``, ``commit`` and ``resets`` exercise these crossings in simulation.
+In both modes a path from another clock into a first synchronizer stage, a FIFO entry or held handshake data is bounded to 1 ns with ``set_max_delay -ignore_clock_latency`` and has no hold check. Each synchronizer bound starts only in the clocks that cross into that stage, so the destination reset that clears the stage keeps its ordinary setup and hold checks, and no exception lies inside one clock. The four reset ports are bounded to 2 ns. presetn and core_rst_n also force pready, pslverr and irq without a clock edge. In functional mode they do so through the asynchronous clear of a synchronizer flop, which the analysis does not time, and in scan mode through the synchronizer bypass, bounded to 2 ns from pin to pin. The check judges structure only. Gray coding and the stability of held data follow from the unit designs above, and the testbench runs ``ingest``, ``commit`` and ``resets`` exercise these crossings in simulation.
 
 You can run the check on a placed database before the final one exists. Point ``results`` at a folder (DIR below) that holds links named ``6_final.odb`` to the placed database and ``1_2_yosys.v`` to the synthesized netlist.
 
