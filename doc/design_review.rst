@@ -161,10 +161,10 @@ These findings came from the first full sign-off run (run ``layout_margin``) aga
 
 No architecture change was adopted during the closure of release 1.0. The strip repeaters and the chain stages that the ECO adds change how the planned tree and taps are built, not the clocking plan.
 
-Release 1.1 clock review
-------------------------
+Clock trunk review
+------------------
 
-Release 1.1 replaces the top of the core_clk tree with the trunk of :doc:`plan` (Clock trees and scheduled offsets) and gives each scheduled group a tap driver of its own. Findings 13 to 15 came from the records of run ``cts_trunk`` and run ``release_1_0``. The requirements and the revised plan were then given to one reviewer new to the design, whose cases are findings 16 to 22. Run ``cts_trunk_taps`` is the set of clock-tree trials on the release placement, run ``trunk_routed`` the routed trial, and run ``release_1_1`` the clean-checkout ``make signoff`` that adopts the trunk.
+The trunk of :doc:`plan` (Clock trees and scheduled offsets) replaces the top of the core_clk tree and gives each scheduled group a tap driver of its own. It is in the flow behind ``KAGERA_CLOCK_TRUNK=1``, off by default, and its adoption is deferred. Findings 13 to 15 came from the records of run ``cts_trunk`` and run ``release_1_0``. Findings 16 to 22 came from reading the requirements and the revised plan again against the trunk's design. Run ``cts_trunk_taps`` is the set of clock-tree trials on the placement of release 1.0, run ``trunk_routed`` the routed trial, and ``trunk_release`` names the clean-checkout ``make signoff`` that would adopt the trunk, which has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -179,17 +179,17 @@ Release 1.1 replaces the top of the core_clk tree with the trunk of :doc:`plan` 
      - The latest register grew by 22.6 ps from the clock-tree stage to sign-off in one routed run and by 38.9 ps in another, so the trunk's 342.5 ps at the clock tree would land near 365 ps. Branch and leaf nets were estimated on M5 but routed mostly on M2 to M4, and the trunk itself ran on M5.
      - high
      - Non-leaf clock nets, the trunk among them, route on M6 and M7 and are estimated there, and leaf nets take the signal estimate. The trunk is adopted only after a routed trial reads at most 335 ps at SS on the sign-off parasitics, and ``make clock-layers`` shows where the trunk ran.
-     - Run ``trunk_routed``: ``make targets`` on the sign-off extraction and ``make clock-layers``; then run ``release_1_1``.
+     - Run ``trunk_routed``: ``make targets`` on the sign-off extraction and ``make clock-layers``; then run ``trunk_release``.
    * - 14
      - With its groups kept off the macro row, the strip's sinks would form a group of their own on a level-1 net, and the strip repeater rule would add a stage ahead of it. The crossing and repeater take 100 ps at SS against 62 ps for a level-1 hop, so the strip's registers, the coefficient output and coef_ready among them, would land 33 to 60 ps late and fail the 50 ps port skew.
      - high
      - The strip hangs on the centre net through two SLVT crossing drivers north of the row, each with two taps in the strip, so the crossing takes the place of the level-1 hop. The repeater rule and the slew repair leave trunk buffers alone.
-     - Run ``cts_trunk_taps`` (late registers by trunk buffer at the leaf balance); sign-off port skew in run ``release_1_1``.
+     - Run ``cts_trunk_taps`` (late registers by trunk buffer at the leaf balance); sign-off port skew in run ``trunk_release``.
    * - 15
      - The SRAM tap was added after the leaf balance, and a tap driver and its stub on a level-1 net add about 16% to that net's load, which moves about a quarter of the registers by a few ps after they were balanced.
      - medium
      - Each group's tap driver is placed and sized with the trunk, before the tree builder and the leaf balance, and the ECO keeps it (dont_touch and excluded from its clock sizing).
-     - The offset and insertion report at the clock-tree stage (run ``cts_trunk_taps``) and ``make targets`` in runs ``trunk_routed`` and ``release_1_1``.
+     - The offset and insertion report at the clock-tree stage (run ``cts_trunk_taps``) and ``make targets`` in runs ``trunk_routed`` and ``trunk_release``.
    * - 16
      - The strip's crossing drivers hang on the centre net, which every register passes through. Their wires add to the 254 um of the four branches, which the insertion budget did not count.
      - high
@@ -204,24 +204,24 @@ Release 1.1 replaces the top of the core_clk tree with the trunk of :doc:`plan` 
      - The coefficient output registers and the coef_ready endpoints sit in the east of the strip. If their taps' trees are later than the mean, they fail the 50 ps port skew at one corner.
      - medium
      - The strip taps have as many trunk stages as the others, and the leaf balance delays early leaves only, so a late strip tap shows among the late registers at the balance.
-     - Sign-off port skew on the routed trial's database and in run ``release_1_1``.
+     - Sign-off port skew on the routed trial's database and in run ``trunk_release``.
    * - 19
      - The chain lengths are set by the SS error, while the chains and the register mean scale differently between SS and FF (0.635 for the bank chains, 0.556 for the Gram chain and 0.661 for the register mean in run ``closure_release``), so a chain met at SS can miss at FF.
      - high
      - The last stage is chosen by the larger of the SS and FF errors at the clock tree, and the ECO retunes every chain on the sign-off parasitics at both corners. The schedule's feasibility from the root's output at both corners was derived from the kit's Liberty (:doc:`plan`).
-     - The offset report at SS and FF of the clock-tree stage (run ``cts_trunk_taps``) and ``make targets`` in runs ``trunk_routed`` and ``release_1_1``.
+     - The offset report at SS and FF of the clock-tree stage (run ``cts_trunk_taps``) and ``make targets`` in runs ``trunk_routed`` and ``trunk_release``.
    * - 20
      - A correlator chain from a level-1 net could be cut to one stage, which hangs directly on its tap driver and leaves the ECO no stage to retune or add ahead of.
      - medium
      - With the trunk every chain keeps at least two stages.
-     - The chain report of the clock-tree stage (run ``cts_trunk_taps``) and the ECO's chain log in run ``release_1_1``.
+     - The chain report of the clock-tree stage (run ``cts_trunk_taps``) and the ECO's chain log in run ``trunk_release``.
    * - 21
      - The last stage of each chain was sized for its offset alone, while a macro clock pin is 25 fF. A small last buffer at the end of a long segment exceeds the 60 ps clock slew at TT.
      - medium
      - The last-stage sizes that leave a sink's slew over 66 ps at SS are refused.
-     - Sign-off clock slew at TT in run ``release_1_1``.
+     - Sign-off clock slew at TT in run ``trunk_release``.
    * - 22
      - The trunk, its groups and the chains are built from the placement of each run, so the trial's figures hold only for the placement they were measured on.
      - medium
-     - The flow is deterministic at a fixed thread count, and synthesis and placement do not change with the trunk, so the release run rebuilds the placement of the trials. Runs ``closure_strip``, ``eco_pin_stubs`` and ``release_1_0`` gave identical databases.
-     - The placed database of run ``release_1_1`` against that of run ``release_1_0``.
+     - The flow is deterministic at a fixed thread count, and synthesis and placement do not change with the trunk, so a release run of the same RTL rebuilds the placement of the trials. Runs ``closure_strip``, ``eco_pin_stubs`` and ``release_1_0`` gave identical databases. The RTL of release 1.1 changes the placement, so the trials' figures hold for release 1.0 only.
+     - The placed database of run ``trunk_release`` against that of the trials.
