@@ -187,6 +187,72 @@ proc kagera_chain_error {entry means} {
   lassign $errors error_slow error_fast
   return [list $error_slow $error_fast [expr {max(abs($error_slow), abs($error_fast))}]]
 }
+# Match the copies of a clock gate
+# A register group whose clock gate the clock-tree stage split into copies (flow/sram_taps.tcl)
+# shares one chain, which is tuned on the group's mean. Routing moves the copies' arrivals apart
+# again, so on the routed parasitics the copies take, one after another and in two passes, the ICG
+# size and threshold voltage that give the smallest spread of their registers' mean arrivals over
+# both corners.
+set gate_masters {}
+foreach flavor {L R SL} {
+  foreach size {ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {
+    set master [$db findMaster ${size}_ASAP7_75t_$flavor]
+    if {$master ne "NULL"} {
+      lappend gate_masters $master
+    }
+  }
+}
+proc kagera_pins_arrival {pins corner} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set total [expr {$total + [sta::time_sta_ui [dict get $rising core_clk $corner]]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+proc kagera_copy_spread {copies} {
+  set spread 0.0
+  foreach corner {slow fast} {
+    set means [lmap entry $copies {kagera_pins_arrival [lindex $entry 1] $corner}]
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means])}]
+  }
+  return $spread
+}
+dict for {last_name entry} $chains {
+  set by_gate {}
+  foreach pin [dict get $entry pins] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend by_gate [[$driver getInst] getName] $pin
+    }
+  }
+  if {[dict size $by_gate] < 2} {
+    continue
+  }
+  set copies [lmap {name pins} $by_gate {list [$block findInst $name] $pins}]
+  set start_spread [kagera_copy_spread $copies]
+  set start_masters [lmap copy_entry $copies {[[lindex $copy_entry 0] getMaster] getName}]
+  set spread $start_spread
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach copy_entry $copies {
+      set copy [lindex $copy_entry 0]
+      set best [list [$copy getMaster] $spread]
+      foreach master $gate_masters {
+        $copy swapMaster $master
+        set trial [kagera_copy_spread $copies]
+        if {$trial < [lindex $best 1]} {
+          set best [list $master $trial]
+        }
+      }
+      $copy swapMaster [lindex $best 0]
+      set spread [lindex $best 1]
+    }
+  }
+  puts [format "eco clocks: %s copies %s -> %s for %s registers, spread %.1f ps over both corners (was %.1f ps)" \
+    $last_name [join $start_masters /] [join [lmap copy_entry $copies {[[lindex $copy_entry 0] getMaster] getName}] /] \
+    [join [lmap copy_entry $copies {llength [lindex $copy_entry 1]}] /] $spread $start_spread]
+}
 set last_sizes {
   BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R
   BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L

@@ -183,6 +183,7 @@ dict for {group tap} $tap_drivers {
     [[[$tap findITerm A] getNet] getName] $arrival]
 }
 set chains {}
+set gate_copies {}
 foreach entry $::kagera_macro_clocks {
   lassign $entry inst_name old_net
   if {![dict exists $schedule $inst_name]} {
@@ -291,6 +292,7 @@ dict for {group sta_pins} $register_groups {
       $copy setPlacementStatus PLACED
       [$copy findITerm GCLK] connect $gated_net
       lappend chain_sinks [$copy findITerm CLK]
+      dict lappend gate_copies $group [list $copy [lmap sink_pin $cluster {lindex $sta_pins [lsearch -exact $sink_pins $sink_pin]}]]
       puts [format "taps: group %s keeps its clock gate as %s (a copy of %s) for %d registers at (%.1f, %.1f) um" \
         $group [$copy getName] [$gate getName] [llength $cluster] \
         [expr {$x1 / [$block getDbUnitsPerMicron]}] [expr {$y1 / [$block getDbUnitsPerMicron]}]]
@@ -303,6 +305,58 @@ dict for {group sta_pins} $register_groups {
   dict set chains $group [list $group $stages BUFx6f_ASAP7_75t_L $chain_sinks $sta_pins $ss_ps $ff_ps $root_arrival]
   kagera_build_chain $group $chain_sinks $stages BUFx6f_ASAP7_75t_L
   puts "taps: group $group of [llength $sink_pins] registers on its own chain"
+}
+estimate_parasitics -placement
+
+# Match the copies of a clock gate
+# A copy with few registers drives a lighter load than the copy with the most, so its registers
+# would arrive early while the chain is tuned on the group's mean: in run layout_1_1
+# u_aligner.ref_q[6], alone on its copy, arrived 25 ps at SS and 14 ps at FF ahead of the other
+# fifteen of its group and missed its offset by 22.5 ps. The copies take, one after another and
+# in two passes, the ICG size and threshold voltage that give the smallest spread of their
+# registers' mean arrivals over both corners. A swap keeps the wires, so the estimate stands.
+set gate_masters {}
+foreach flavor {L R SL} {
+  foreach size {ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {
+    set master [$db findMaster ${size}_ASAP7_75t_$flavor]
+    if {$master ne "NULL"} {
+      lappend gate_masters $master
+    }
+  }
+}
+proc kagera_copy_spread {copies} {
+  set spread 0.0
+  foreach corner {slow fast} {
+    set means [lmap entry $copies {kagera_chain_arrival [lindex $entry 1] $corner}]
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means])}]
+  }
+  return $spread
+}
+dict for {group copies} $gate_copies {
+  if {[llength $copies] < 2} {
+    continue
+  }
+  set start_spread [kagera_copy_spread $copies]
+  set start_masters [lmap entry $copies {[[lindex $entry 0] getMaster] getName}]
+  set spread $start_spread
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach entry $copies {
+      set copy [lindex $entry 0]
+      set best [list [$copy getMaster] $spread]
+      foreach master $gate_masters {
+        $copy swapMaster $master
+        set trial [kagera_copy_spread $copies]
+        if {$trial < [lindex $best 1]} {
+          set best [list $master $trial]
+        }
+      }
+      $copy swapMaster [lindex $best 0]
+      set spread [lindex $best 1]
+    }
+  }
+  puts [format "taps: group %s copies %s -> %s for %s registers, spread %.1f ps over both corners (was %.1f ps)" \
+    $group [join $start_masters /] [join [lmap entry $copies {[[lindex $entry 0] getMaster] getName}] /] \
+    [join [lmap entry $copies {llength [lindex $entry 1]}] /] $spread $start_spread]
 }
 estimate_parasitics -placement
 
