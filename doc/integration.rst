@@ -3,7 +3,7 @@ Kagera-ORX integration
 
 Kagera-ORX is one flat ASAP7 block, ``kagera_orx``, with 11 SRAM macros and four mutually asynchronous clocks. The chip places two copies, one for each observation receiver, beside the TX front end's row. This guide gives you what you need to place, power, clock and time the block on the chip. What the block does at its ports and registers is specified in :doc:`interface`.
 
-Figures that come from the layout name the run that measured them, each in a table with its run beside it. The clocks, offsets, power and views come from release 1.0, run ``release_1_0``: one ``make signoff`` from a fresh clone of commit ``2fd4826``, which reads SIGNOFF PASS and misses only the project's own core_clk insertion target (see Open items). The other layout figures come from run ``layout_margin`` (commit ``35fcea3``, not signed off) until a later run measures them again. Positions of pins, macros and supply straps follow from the floorplan scripts and the fixed outline. They were read from the floorplan database of ``make floorplan`` at commit ``a5ad156``, the first commit with the outline fixed.
+Figures that come from the layout name the run that measured them, each in a table with its run beside it. The clocks, offsets, power and views come from release 1.0, run ``release_1_0``: one ``make signoff`` from a fresh clone of commit ``2fd4826``, which reads SIGNOFF PASS and misses only the project's own core_clk insertion target (see Open items). The RTL in this tree is that of release 1.1, which is not yet made; the record of its layout run ``layout_1_1`` in ``runs/`` gives that layout's figures, and release 1.1 will replace the figures below. The other layout figures come from run ``layout_margin`` (commit ``35fcea3``, not signed off) until a later run measures them again. Positions of pins, macros and supply straps follow from the floorplan scripts and the fixed outline. They were read from the floorplan database of ``make floorplan`` at commit ``a5ad156``, the first commit with the outline fixed.
 
 Views
 -----
@@ -408,7 +408,7 @@ The block has full scan in eight chains, each in one clock domain. The 128 synch
      - pclk
      - 551
 
-The lengths and inversions were traced through the final netlist of release 1.0 by ``make scan-sim`` (run ``release_1_0``), which then measured each length by shifting: chains 0 to 3 and 5 do not invert the shifted data, and chains 4, 6 and 7 invert it. They equal the counts on the floorplan database at commit ``a5ad156`` by the domain rule of ``flow/scan_stitch.tcl``, since later stages add no scan flops.
+The lengths and inversions were traced through the final netlist of release 1.0 by ``make scan-sim`` (run ``release_1_0``), which then measured each length by shifting: chains 0 to 3 and 5 do not invert the shifted data, and chains 4, 6 and 7 invert it. They equal the counts on the floorplan database at commit ``a5ad156`` by the domain rule of ``flow/scan_stitch.tcl``, since later stages add no scan flops. The RTL of release 1.1 adds one pclk register, so chain 7 holds 552 flops in run ``layout_1_1`` (``make scan-sim``, 8 of 8 chains shift).
 
 To shift, hold test_mode and scan_en high, hold every reset port high (released), and run all four clocks at 100 MHz. scan_en opens every clock gate, and test_mode bypasses the reset synchronizers. Each scan_in bit is sampled on the rising edge of its chain's clock, and scan_out changes after that edge. The scan flop (SDFH) has only an inverted output, so a chain inverts the shifted data once for each flop and each inverter along it. The inversion of each chain is given above. ``make scan-sim`` shifts a random pattern through all eight chains of a database and checks every bit against the traced length and inversion.
 
@@ -444,7 +444,7 @@ The drop is static, at SS (0.63 V), and is the block's own drop. The chip's drop
 Open items
 ----------
 
-Sign-off passes on release 1.0 (run ``release_1_0``). The items below are the project's own misses, held in ``signoff/pending`` with their figures, as is one mutant survivor of the testbench that changes no output.
+Sign-off passes on release 1.0 (run ``release_1_0``). The layout of release 1.1's RTL (run ``layout_1_1``) also missed one scheduled offset, u_aligner.ref_q[6] by 22.5 ps, which a flow change not yet measured on a full run addresses (``signoff/pending``). The items below are the project's own misses, held in ``signoff/pending`` with their figures, as is one mutant survivor of the testbench that changes no output.
 
 .. list-table::
    :header-rows: 1

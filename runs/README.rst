@@ -237,6 +237,15 @@ Each run below went through the project's flow (``make synth``, ``make floorplan
      - 0 router markers in 1 h 36 min at seven threads
      - core_clk 344.0 ps max and 308.9 ps mean at SS, skew 58.4 / 57.3 ps, port skew 28.8 ps, clock slew 56.0 ps, offsets up to 35.9 ps early before the ECO, hold buffers 2.84%; trunk on M4 and M5; not adopted
 
+   * - `layout_1_1 <layout_1_1.rst>`_ (the RTL of release 1.1: make signoff from a fresh clone of 48c3433, default threads, 4 h 55 min)
+     - final database; full sign-off run (on release 1.0's views), hand-off, make targets, scan shift and reset X check
+     - +7.18 ps on the final database (sign-off, SS); the threshold-voltage ECO swapped no cell
+     - 0
+     - +4.85 ps at FF
+     - none
+     - base route 0 markers in 56 min; ECO reroute 0 markers in one attempt (45 min); sign-off DRC, routing and LVS pass
+     - SIGNOFF FAIL, 27 passed, rebuilt failed on release 1.0's views; core_clk insertion 393.2 ps (listed miss); u_aligner.ref_q[6] 22.5 ps from its offset (new miss, alone on a copy of its group's clock gate; fixed at 2531682, trials in the record); 120,919 cells, hold buffers 3.75%
+
 The layout picture ``kagera_orx_final.png`` shows the final database of release 1.0 (run ``release_1_0``, the same picture as run ``closure_strip_vt``) (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
 
 ``kagera_orx_routed.png`` is the flow's own picture of the routed layout of run ``layout_first``, written by its final report.

@@ -6,7 +6,9 @@ Kagera-ORX is the dual-band observation analyzer of a multiband base-station tra
 
 **Status: release 1.0 (commit `2fd4826`), SIGNOFF PASS, not signed off in full.** One `make signoff` from a fresh clone of `2fd4826` with an empty build folder (run `release_1_0`, `runs/release_1_0.rst`, 4 h 32 min at the default threads) built the block to GDS, ECOs included, and read `SIGNOFF PASS kagera_orx: 29 passed` with setup +3.94 ps at SS and hold +4.73 ps at FF. The project's own checks on that database meet core_clk skew (65.6 ps at SS, 55.6 ps at FF), every scheduled offset (within 11.9 ps of its schedule at SS and FF), hold buffers, SLVT share, outline, scan shift and the reset X check, and miss core_clk insertion (393.6 ps at SS against 350 ps), so `make signoff` ends with that failure and the block is not signed off in full. The miss has had six attempts and stays in `signoff/pending` with its best figure and cause, and the release goes on from this database, as do the hand-off views in `views/`, `doc/offsets.rst` and the figures below.
 
-Release 1.1, which replaces the top of the core_clk tree with a trunk of its own, is not yet made. The trunk is in the flow behind `KAGERA_CLOCK_TRUNK=1` and off by default. On the release placement it reads 317.5 ps at SS at the clock-tree stage with every offset within 9.3 ps (run `cts_trunk_taps`), and a routed trial without ECO reads 344.0 ps on the sign-off extraction with skew 58.4 ps and port skew 28.8 ps (run `trunk_routed`). That is within 350 ps but over the 335 ps that the plan asks before adoption, and the trunk there ran on M4 and M5 instead of M6 and M7. Routed on M6 and M7, the same tree reads 318.3 ps on global-route parasitics against 351.9 ps on M4 and M5, but the global-route stage's repair does not yet see the trunk's wires in that mode. Release 1.0 stays the release until a clean-checkout `make signoff` signs the trunk off.
+Release 1.1 carries the RTL mends of commit `d72e2db`: an APB transfer is held from the moment presetn or core_rst_n is asserted, and a coef_last beat that transfers at the edge where a core reset or CTRL.ABORT clears the output is counted in CAPTURE_COUNT. The RTL, testbench and documents in the tree are release 1.1's; release 1.1 itself is not yet made. Its layout run (`layout_1_1`, `runs/layout_1_1.rst`, `make signoff` from a fresh clone of `48c3433`) passed every sign-off item but `rebuilt`, which compared release 1.0's views, with setup +7.18 ps at SS and hold +4.85 ps at FF, and its own checks missed core_clk insertion (393.2 ps at SS, the listed miss) and, new, one scheduled offset: `u_aligner.ref_q[6]` 22.5 ps off, alone on a copy of its group's clock gate. Commit `2531682` matches such copies in ICG size at the clock tree and in the ECO (worst offset 9.3 ps in a trial on that run's routed database, before the reroute). Release 1.1 is the clean-checkout `make signoff` that follows once a run with that fix has built its views; until then release 1.0 stays the release, and the views, `doc/offsets.rst` and the figures below are its own.
+
+The core_clk trunk, which replaces the top of the core_clk tree, is deferred: it stays in the flow behind `KAGERA_CLOCK_TRUNK=1`, off by default. On the placement of release 1.0 it read 317.5 ps at SS at the clock-tree stage with every offset within 9.3 ps (run `cts_trunk_taps`), and a routed trial without ECO 344.0 ps on the sign-off extraction with skew 58.4 ps and port skew 28.8 ps (run `trunk_routed`), over the 335 ps that the plan asks before adoption; that trunk ran on M4 and M5 instead of M6 and M7.
 
 ## Targets and results
 
@@ -19,7 +21,7 @@ Figures come from the run named beside them (records in `runs/`), on its final (
 | Port budgets and skew at port registers | sign-off's port skew limit of 50 ps | core_clk 22.5 ps at SS, other clocks at most 39.0 ps (70.9 ps at the coefficient output in `closure_release`) | `release_1_0`, `2fd4826` |
 | core_clk skew outside scheduled sinks | 80 ps | 65.6 ps at SS, 55.6 ps at FF | `release_1_0` (`make targets`), `2fd4826` |
 | adc_clk, tx_clk, pclk skew | 80 ps | at most 54.9 ps at SS and 35.0 ps at FF | `release_1_0` (`make targets`), `2fd4826` |
-| Insertion delay | 350 ps | core_clk 393.6 ps at SS (miss), 308.7 ps at TT, 262.3 ps at FF, with the register mean at 357.6 ps at SS; adc_clk, tx_clk and pclk at most 232.5 ps at SS. Best routed: 391.0 ps at SS (`layout_margin`); the trunk of release 1.1, not yet adopted, reached 317.5 ps at the clock-tree stage (`cts_trunk_taps`) and 344.0 ps routed without ECO (`trunk_routed`) | `release_1_0` (`make targets`), `2fd4826` |
+| Insertion delay | 350 ps | core_clk 393.6 ps at SS (miss), 308.7 ps at TT, 262.3 ps at FF, with the register mean at 357.6 ps at SS; adc_clk, tx_clk and pclk at most 232.5 ps at SS. Best routed: 391.0 ps at SS (`layout_margin`); the deferred trunk reached 317.5 ps at the clock-tree stage (`cts_trunk_taps`) and 344.0 ps routed without ECO (`trunk_routed`) | `release_1_0` (`make targets`), `2fd4826` |
 | Scheduled offsets (SRAM -80 ps SS / -58 ps FF, correlator reference -40 / -29 ps) | within 15 ps, at most 150 ps | every offset within 11.9 ps at SS and FF (ten banks within 6.5 ps, Gram macro 11.8 ps, correlator group 11.9 ps); table in `doc/offsets.rst` | `release_1_0` (`make targets`, `make offsets-table`), `2fd4826` |
 | Hold-buffer area | under 10% of cell area | 3.90% (9,106 buffers, 665.8 um2) | `release_1_0` (`make targets`), `2fd4826` |
 | SLVT share | at most 32% of cells | 4.9% (6,078 cells) | `release_1_0` (`make targets`), `2fd4826` |
@@ -65,9 +67,9 @@ This runs two branches side by side, and each line of output is labelled `[funct
 
 Three checks read a global placement differently from a legal one. The keep-out is held by the rows, so no placement row may lie within 1 um of a macro, and the cells inside a halo are counted and marked as skipped, because only detailed placement puts every cell on a row (449 such cells after global placement, none after detailed placement). Utilization is measured after the timing repair of global placement and before the resizer stage, at 51.4% against 51.5% after detailed placement (limit 72%). The supply check first applies the block's own global-connect rules in memory, because the flow connects the 5,930 buffers of global placement only after detailed placement, so a supply pin that the rules miss still fails. The early run judges taps on the cells that lie on a row (107,741 of 108,165). `make check-floorplan` and `make check-placed` still read `3_place.odb` with every check, and read the global placement with `CHECK_PLACEMENT=global`.
 
-A fresh clone of commit `eaeb5b0` passed `.ci/run` in 23.8 minutes with `FLOW_CORES=4 BENCH_CORES=4`, on this machine while other flows ran (load average 11 to 15 on 15 cores), so the time is an upper bound; at commit `2fd4826` it took 22.7 minutes, and a fresh clone of `b717db6` passed it in 23.1 minutes (19:44:31 to 20:07:37) with nothing else on the machine. The flow branch was the longer one, and global placement alone took 13.6 minutes of it. The resizer and detailed placement that CI now leaves out took 2.4 minutes at 4 threads on the same global placement, so most of the gain over the serial CI through detailed placement (about 40 minutes in run `place_gram2_timing`) comes from the two branches.
+A fresh clone of commit `eaeb5b0` passed `.ci/run` in 23.8 minutes with `FLOW_CORES=4 BENCH_CORES=4`, on this machine while other flows ran (load average 11 to 15 on 15 cores), so the time is an upper bound; at commit `2fd4826` it took 22.7 minutes, at `48c3433` 24.8 minutes with `FLOW_CORES=2 BENCH_CORES=5` beside run `layout_1_1`, and a fresh clone of `b717db6` passed it in 23.1 minutes (19:44:31 to 20:07:37) with nothing else on the machine. The flow branch was the longer one, and global placement alone took 13.6 minutes of it. The resizer and detailed placement that CI now leaves out took 2.4 minutes at 4 threads on the same global placement, so most of the gain over the serial CI through detailed placement (about 40 minutes in run `place_gram2_timing`) comes from the two branches.
 
-`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run beside it too, on the hand-off's sign-off extraction of the same final database (`make targets`, and `make targets-bad` on its damaged copies, which include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), repairs clock slew, pulls in the latest core_clk registers while skew is over 70 ps, retunes the scheduled clock chains (sizes of the last two stages, SLVT ahead of them, and up to two added stages for a chain still more than 10 ps off), repairs slew on the placement estimate, sizes the drivers of signal nets over 300 ps on those parasitics, and repairs setup (sizing only, 12 ps margin) and hold (6 ps margin) with the constraints read again. It then legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process. Each attempt first frees the kept nets whose wire ends on a gcell line on one of their pins away from its access points, the cause of the reroute's DRT-1231 stops (`flow/eco_pin_stubs.tcl`, `runs/eco_pin_stubs.rst`); a pin that the router still names without access point has the wires around it freed for the next attempt, up to three, and the stage fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. Last, `make eco-vt-parasitics eco-vt` extracts that database, moves the cells of paths under 3 ps of setup at SS to a faster threshold voltage (footprints and wires unchanged, hold at FF kept), and writes the final database and GDS again. The back-end stages run at 12 threads (`BACKEND_CORES`). In the release run (`runs/release_1_0.rst`, a fresh clone with nothing else on the machine) synthesis took 5.0 minutes, floorplan and placement 17.6, the clock tree 15.0, global route 25.4, detailed route 59.7, the final report and GDS 7.1, the ECO with its extraction 17.8, the ECO reroute 36.3 in one attempt, and the ECO's GDS with the threshold-voltage ECO 18.2, so `make layout` took 3 h 22 min. The hand-off then took 14.8 minutes and the sign-off run 55.2, with the own checks beside it, so one `make signoff` took 4 h 32 min.
+`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run beside it too, on the hand-off's sign-off extraction of the same final database (`make targets`, and `make targets-bad` on its damaged copies, which include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), repairs clock slew, pulls in the latest core_clk registers while skew is over 70 ps, matches the ICG sizes of the copies of a scheduled group's clock gate, retunes the scheduled clock chains (sizes of the last two stages, SLVT ahead of them, and up to two added stages for a chain still more than 10 ps off), repairs slew on the placement estimate, sizes the drivers of signal nets over 300 ps on those parasitics, and repairs setup (sizing only, 12 ps margin) and hold (6 ps margin) with the constraints read again. It then legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process. Each attempt first frees the kept nets whose wire ends on a gcell line on one of their pins away from its access points, the cause of the reroute's DRT-1231 stops (`flow/eco_pin_stubs.tcl`, `runs/eco_pin_stubs.rst`); a pin that the router still names without access point has the wires around it freed for the next attempt, up to three, and the stage fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. Last, `make eco-vt-parasitics eco-vt` extracts that database, moves the cells of paths under 3 ps of setup at SS to a faster threshold voltage (footprints and wires unchanged, hold at FF kept), and writes the final database and GDS again. It swapped 8 cells at `2fd4826` (release 1.0) and none in run `layout_1_1`, where setup stood at +7.18 ps after the reroute; it stays in the flow as the last repair of every layout. The back-end stages run at 12 threads (`BACKEND_CORES`). In the release run (`runs/release_1_0.rst`, a fresh clone with nothing else on the machine) synthesis took 5.0 minutes, floorplan and placement 17.6, the clock tree 15.0, global route 25.4, detailed route 59.7, the final report and GDS 7.1, the ECO with its extraction 17.8, the ECO reroute 36.3 in one attempt, and the ECO's GDS with the threshold-voltage ECO 18.2, so `make layout` took 3 h 22 min. The hand-off then took 14.8 minutes and the sign-off run 55.2, with the own checks beside it, so one `make signoff` took 4 h 32 min.
 
 `make handoff` writes the hand-off views of the final database into `build/handoff/`: GDS, the netlist with and without supply pins, the abstract LEF, Liberty models at SS, TT and FF in the functional mode (each corner in an OpenROAD session of its own, from the functional SDC without driving cells), SPEF at each corner from sign-off's extraction, and the SDC of both modes. `make handoff-views` copies the LEF and the three Liberty models into `views/`, and sign-off's rebuilt check compares those with the ones just built.
 
@@ -77,8 +79,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
 
 ## Verification
 
-The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/verification.rst`) was written from the specification and checks the engine's results bit for bit against the reference model. All twelve runs pass on the RTL, coverage reaches 99.7% of lines and 98.8% of branches, and the sign-off mutant check passes its bars (29 of 30 and 20 of 20 caught at `df45347`, the survivor changing no output). All 24 gate-level runs pass on both netlists of release 1.0 (run `release_1_0`). Each engine unit also has a unit test against its model under `tests/unit/`. The reset X check (`make xcheck`) and the scan shift simulation through all eight chains (`make scan-sim`) pass on the final database of release 1.0 (run `release_1_0`: 815 checks, 8 of 8 chains), and each fails on its bad input. The clock, cell and outline target check (`make targets`) and the offset table fail on their damaged copies as they must (`make targets-bad`, run `release_1_0`).
+The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/verification.rst`) was written from the specification and checks the engine's results bit for bit against the reference model. All twelve runs pass on the RTL, coverage reaches 99.7% of lines and 98.8% of branches, and the sign-off mutant check passes its bars (29 of 30 and 20 of 20 caught at `df45347`, the survivor changing no output). All 24 gate-level runs pass on both netlists of release 1.0 (run `release_1_0`) and of the layout of release 1.1's RTL (run `layout_1_1`). Each engine unit also has a unit test against its model under `tests/unit/`. The reset X check (`make xcheck`) and the scan shift simulation through all eight chains (`make scan-sim`) pass on the final database of release 1.0 (run `release_1_0`: 815 checks, 8 of 8 chains), and each fails on its bad input. The clock, cell and outline target check (`make targets`) and the offset table fail on their damaged copies as they must (`make targets-bad`, run `release_1_0`).
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure. Sign-off has no open check on release 1.0; the rows left are the project's own. core_clk insertion is 393.6 ps at SS against 350 ps, with the register mean at 357.6 ps, so it is the tree as a whole and not one branch; the six attempts and their best figures are in the pending row, and it is the reason the block is not signed off in full. The placed size stays about 2.5 times the estimate of 48,000 instances, for the reasons in the plan's size table. One mutant survivor changes no output. The ECO reroute's DRT-1231 stops of earlier runs are fixed (`runs/eco_pin_stubs.rst`), and the release run rerouted in one attempt.
+Every open item stands in `signoff/pending` with its figure. Sign-off has no open check on release 1.0; the rows left are the project's own. core_clk insertion is 393.6 ps at SS against 350 ps, with the register mean at 357.6 ps, so it is the tree as a whole and not one branch; the six attempts and their best figures are in the pending row, and it is the reason the block is not signed off in full. The layout of release 1.1's RTL also missed one scheduled offset (`u_aligner.ref_q[6]`, 22.5 ps in run `layout_1_1`), whose fix at `2531682` is not yet measured on a full run. The placed size stays about 2.5 times the estimate of 48,000 instances, for the reasons in the plan's size table. One mutant survivor changes no output. The ECO reroute's DRT-1231 stops of earlier runs are fixed (`runs/eco_pin_stubs.rst`), and the release run rerouted in one attempt.
