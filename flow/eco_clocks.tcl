@@ -170,22 +170,32 @@ while {[gets $offsets_file line] >= 0} {
   }
 }
 close $offsets_file
+# Error of a chain against its schedule
+# Returns the mean's error at SS and at FF and the worst register's error at either corner. The
+# offset check judges each register, so a group whose gate the clock-tree stage split into copies
+# is tuned on its worst register and not on its mean alone: on the ECO database of run
+# taps_1_1 the correlator group's mean was +6.3 ps off at SS while its lone register on the
+# second copy was +19.4 ps off.
 proc kagera_chain_error {entry means} {
   # Bring the arrivals up to date after the last swap before reading them
   sta::worst_slack_cmd max
   lassign [dict get $entry schedule] ss_ps ff_ps
   set errors {}
+  set worst 0.0
   foreach corner {slow fast} schedule [list $ss_ps $ff_ps] {
-    set total 0.0
+    set arrivals {}
     foreach pin [dict get $entry pins] {
       set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      set total [expr {$total + [sta::time_sta_ui [dict get $rising core_clk $corner]]}]
+      lappend arrivals [sta::time_sta_ui [dict get $rising core_clk $corner]]
     }
-    set mean [expr {$total / [llength [dict get $entry pins]]}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     lappend errors [expr {$mean - [dict get $means $corner] - $schedule}]
+    foreach arrival $arrivals {
+      set worst [expr {max($worst, abs($arrival - [dict get $means $corner] - $schedule))}]
+    }
   }
   lassign $errors error_slow error_fast
-  return [list $error_slow $error_fast [expr {max(abs($error_slow), abs($error_fast))}]]
+  return [list $error_slow $error_fast $worst]
 }
 # Match the copies of a clock gate
 # A register group whose clock gate the clock-tree stage split into copies (flow/sram_taps.tcl)
@@ -219,6 +229,7 @@ proc kagera_copy_spread {copies} {
   }
   return $spread
 }
+set chain_copies {}
 dict for {last_name entry} $chains {
   set by_gate {}
   foreach pin [dict get $entry pins] {
@@ -231,6 +242,7 @@ dict for {last_name entry} $chains {
     continue
   }
   set copies [lmap {name pins} $by_gate {list [$block findInst $name] $pins}]
+  dict set chain_copies $last_name $copies
   set start_spread [kagera_copy_spread $copies]
   set start_masters [lmap copy_entry $copies {[[lindex $copy_entry 0] getMaster] getName}]
   set spread $start_spread
@@ -394,6 +406,36 @@ dict for {last_name entry} $chains {
   puts [format "eco clocks: %-28s %3d sinks, %d stages added, body %s, stages ahead %s and last %s, error %+.1f ps at SS and %+.1f ps at FF (was %+.1f and %+.1f) in %.0f s" \
     $last_name [llength [dict get $entry pins]] $extra $flavor [expr {$ahead eq "" ? "(tap)" : $ahead_size}] $last_size \
     $error_slow $error_fast $start_slow $start_fast [expr {([clock milliseconds] - $started) / 1000.0}]]
+}
+# Match the copies again on the retuned chain
+# The retune changes the stages that drive the copies, and with them the copies' arrivals, so each
+# copy takes once more, in two passes, the ICG size and threshold voltage that give the smallest
+# worst register error of the group, starting from the setting it has.
+dict for {last_name copies} $chain_copies {
+  set entry [dict get $chains $last_name]
+  set means [dict create slow [mean_clock_arrival core_clk slow] fast [mean_clock_arrival core_clk fast]]
+  set start_error [lindex [kagera_chain_error $entry $means] 2]
+  set start_masters [lmap copy_entry $copies {[[lindex $copy_entry 0] getMaster] getName}]
+  set error $start_error
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach copy_entry $copies {
+      set copy [lindex $copy_entry 0]
+      set best [list [$copy getMaster] $error]
+      foreach master $gate_masters {
+        $copy swapMaster $master
+        set trial [lindex [kagera_chain_error $entry $means] 2]
+        if {$trial < [lindex $best 1]} {
+          set best [list $master $trial]
+        }
+      }
+      $copy swapMaster [lindex $best 0]
+      set error [lindex $best 1]
+    }
+  }
+  lassign [kagera_chain_error $entry $means] error_slow error_fast error
+  puts [format "eco clocks: %s copies %s -> %s after the retune, worst register %.1f ps (was %.1f ps), mean %+.1f ps at SS and %+.1f ps at FF" \
+    $last_name [join $start_masters /] [join [lmap copy_entry $copies {[[lindex $copy_entry 0] getMaster] getName}] /] \
+    $error $start_error $error_slow $error_fast]
 }
 kagera_report_offsets $::env(KAGERA_OFFSETS)
 kagera_report_clocks
