@@ -362,7 +362,7 @@ Every scheduled sink arrives within 350 ps, so a late offset is at most 335 ps l
 
 Clock gates are placed at the leaves. Before the tree, a gate clocked by another gate's output is merged into one gate on the port clock with the AND of both enables, and every gate is split by location into copies of at most 24 registers, each on the same enable, test enable and clock. The tree builder then sees gates and registers as sinks of one tree, and nothing is built below a gate. A leaf buffer that drives 13 gates or more is split in two by location, and registers more than 50 um from their clock buffer get a buffer of their own, which keeps clock slew under the 60 ps limit at TT. A tree net that runs from above the macro row to leaf buffers in the south strip moves those loads to a repeater at their centre, so that its 84 um crossing carries one pin and not a branching net. Because a gate adds one stage that an ungated register does not have, early leaves get a short chain of delay buffers ahead of their driver after the tree. Each scheduled group has a tap driver of its own, a BUFx12f SLVT that is placed with the trunk before the tree builder and the leaf balance, so that the balance counts its load. The three SRAM groups start from the root's output, about 25 ps after the port, and the correlator reference group from the nearest level-1 net, about 115 ps after it. Each SRAM then has its own chain of repeaters from its group's driver, whose length and last buffer set its offset. The chain keeps at least two stages, so the ECO has a stage ahead of the last one to retune. Its last stage stands beside its sinks, because the last net carries the macro's 25 fF clock pin and a wire delay that does not scale between the corners, and its size is the one with the smallest error at SS and FF among those that hold the sinks' clock slew under 66 ps at SS. The ECO leaves the trunk and the tap drivers alone, and the trunk's inner nets are kept from the tree builder's and the resizer's buffering. After routing, the ECO retunes each chain on the sign-off parasitics. Sizes move a chain at SS and FF nearly alike, so the stages ahead of the last two may also turn SLVT, which scales between the corners more like the register tree, and a chain still more than 10 ps off gets one or two short SLVT stages ahead of its last one.
 
-Placed timing first called for no loop offsets. After the tree, setup closed to within 1 ps by sizing alone (run ``cts_leaf_gates``). The routed design then showed the correlator's product sums as the recurring worst paths (u_aligner.ref_i to product_q_sum, -20.5 ps at sign-off in run ``layout_margin``). Each reference register drives the Booth recoders of all eight lanes, so its output passes a buffer tree of about 240 ps, and the tree clocked it about 50 ps after the product registers. The paths into the reference registers have about 700 ps to spare. The 16 registers of ref_i and ref_q are therefore scheduled 40 ps early at SS (-29 ps at FF, by the same 0.72 ratio) on a chain of their own from the root tap, which the pipeline does not change. A split of the product into two stages would add a cycle to every lane for a path that an offset already closes. On a copy of the placed design the correlator paths gained 8.5 ps at the clock tree (run ``closure_offsets``), and the group landed at -34.3 ps at SS and -39.6 ps at FF. The group keeps its clock gate. Registers within 20 um of the group's median share one copy of the gate at the end of the chain, and a register farther away gets a copy of its own, which would otherwise arrive early on its lighter load (25 ps at SS in run ``layout_1_1``). The copies therefore take the ICG sizes and threshold voltages that bring their registers' mean arrivals together at both corners, at the clock tree (``flow/sram_taps.tcl``) and again on the routed parasitics in the ECO (``flow/eco_clocks.tcl``).
+Placed timing first called for no loop offsets. After the tree, setup closed to within 1 ps by sizing alone (run ``cts_leaf_gates``). The routed design then showed the correlator's product sums as the recurring worst paths (u_aligner.ref_i to product_q_sum, -20.5 ps at sign-off in run ``layout_margin``). Each reference register drives the Booth recoders of all eight lanes, so its output passes a buffer tree of about 240 ps, and the tree clocked it about 50 ps after the product registers. The paths into the reference registers have about 700 ps to spare. The 16 registers of ref_i and ref_q are therefore scheduled 40 ps early at SS (-29 ps at FF, by the same 0.72 ratio) on a chain of their own from the root tap, which the pipeline does not change. A split of the product into two stages would add a cycle to every lane for a path that an offset already closes. On a copy of the placed design the correlator paths gained 8.5 ps at the clock tree (run ``closure_offsets``), and the group landed at -34.3 ps at SS and -39.6 ps at FF. The group keeps its clock gate. Registers within 20 um of the group's median share one copy of the gate at the end of the chain, and a register farther away gets a copy of its own, which would otherwise arrive early on its lighter load (25 ps at SS in run ``layout_1_1``). The copies therefore take the ICG sizes and threshold voltages that bring their registers' mean arrivals together at both corners, at the clock tree (``flow/sram_taps.tcl``) and again on the routed parasitics in the ECO (``flow/eco_clocks.tcl``). The ECO tunes each chain on its worst register at either corner, not on its mean, since the chain's last stage drives every copy and a copy far from it arrives late on a weak stage (19.4 ps at SS in run ``taps_1_1``), and it matches the copies once more after the retune on that same error.
 
 The schedule is kept in ``flow/offsets.csv``, one row for each group with its sinks, the path it serves and its SS and FF values.
 

@@ -69,7 +69,7 @@ Three checks read a global placement differently from a legal one. The keep-out 
 
 A fresh clone of commit `eaeb5b0` passed `.ci/run` in 23.8 minutes with `FLOW_CORES=4 BENCH_CORES=4`, on this machine while other flows ran (load average 11 to 15 on 15 cores), so the time is an upper bound; at commit `2fd4826` it took 22.7 minutes, at `48c3433` 24.8 minutes with `FLOW_CORES=2 BENCH_CORES=5` beside run `layout_1_1`, and a fresh clone of `b717db6` passed it in 23.1 minutes (19:44:31 to 20:07:37) with nothing else on the machine. The flow branch was the longer one, and global placement alone took 13.6 minutes of it. The resizer and detailed placement that CI now leaves out took 2.4 minutes at 4 threads on the same global placement, so most of the gain over the serial CI through detailed placement (about 40 minutes in run `place_gram2_timing`) comes from the two branches.
 
-`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run beside it too, on the hand-off's sign-off extraction of the same final database (`make targets`, and `make targets-bad` on its damaged copies, which include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), repairs clock slew, pulls in the latest core_clk registers while skew is over 70 ps, matches the ICG sizes of the copies of a scheduled group's clock gate, retunes the scheduled clock chains (sizes of the last two stages, SLVT ahead of them, and up to two added stages for a chain still more than 10 ps off), repairs slew on the placement estimate, sizes the drivers of signal nets over 300 ps on those parasitics, and repairs setup (sizing only, 12 ps margin) and hold (6 ps margin) with the constraints read again. It then legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process. Each attempt first frees the kept nets whose wire ends on a gcell line on one of their pins away from its access points, the cause of the reroute's DRT-1231 stops (`flow/eco_pin_stubs.tcl`, `runs/eco_pin_stubs.rst`); a pin that the router still names without access point has the wires around it freed for the next attempt, up to three, and the stage fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. Last, `make eco-vt-parasitics eco-vt` extracts that database, moves the cells of paths under 3 ps of setup at SS to a faster threshold voltage (footprints and wires unchanged, hold at FF kept), and writes the final database and GDS again. It swapped 8 cells at `2fd4826` (release 1.0) and none in run `layout_1_1`, where setup stood at +7.18 ps after the reroute; it stays in the flow as the last repair of every layout. The back-end stages run at 12 threads (`BACKEND_CORES`). In the release run (`runs/release_1_0.rst`, a fresh clone with nothing else on the machine) synthesis took 5.0 minutes, floorplan and placement 17.6, the clock tree 15.0, global route 25.4, detailed route 59.7, the final report and GDS 7.1, the ECO with its extraction 17.8, the ECO reroute 36.3 in one attempt, and the ECO's GDS with the threshold-voltage ECO 18.2, so `make layout` took 3 h 22 min. The hand-off then took 14.8 minutes and the sign-off run 55.2, with the own checks beside it, so one `make signoff` took 4 h 32 min.
+`make signoff` builds the block from a clean checkout to GDS (`make layout`: synthesis, floorplan, placement, then the clock tree, routing, GDS and ECO stages of `mk/backend.mk`), runs the full `signoff run signoff/kagera_orx.toml --record`, and then the project's own scripts on the final database. The scan shift simulation and the reset X check run beside the sign-off run, each with its bad input; the clock, cell and outline targets run beside it too, on the hand-off's sign-off extraction of the same final database (`make targets`, and `make targets-bad` on its damaged copies, which include the scheduled-offset table's). The base flow repairs with setup, hold, slew and capacitance margins at the clock tree and global route, on wire RC fitted to the sign-off extraction (`flow/rc_signoff.tcl`, written by `make rc-correlation`), and the detailed route fails on any router marker. The ECO stage extracts the routed design's parasitics with the sign-off command (`make eco-parasitics`), repairs clock slew, pulls in the latest core_clk registers while skew is over 70 ps, matches the ICG sizes of the copies of a scheduled group's clock gate, retunes the scheduled clock chains on the worst register of each (sizes of the last two stages, SLVT ahead of them, and up to two added stages for a chain still more than 10 ps off), matches the gate copies again on the retuned chain, repairs slew on the placement estimate, sizes the drivers of signal nets over 300 ps on those parasitics, and repairs setup (sizing only, 12 ps margin) and hold (6 ps margin) with the constraints read again. It then legalizes with a free site beside each new cell and writes the globally routed database (`make eco`). `make eco-route` routes it in a new process. Each attempt first frees the kept nets whose wire ends on a gcell line on one of their pins away from its access points, the cause of the reroute's DRT-1231 stops (`flow/eco_pin_stubs.tcl`, `runs/eco_pin_stubs.rst`); a pin that the router still names without access point has the wires around it freed for the next attempt, up to three, and the stage fails on any marker. `make eco-finish` writes the final database, netlist and GDS as the flow variant `eco`, which is what sign-off reads. Last, `make eco-vt-parasitics eco-vt` extracts that database, moves the cells of paths under 3 ps of setup at SS to a faster threshold voltage (footprints and wires unchanged, hold at FF kept), and writes the final database and GDS again. It swapped 8 cells at `2fd4826` (release 1.0) and none in run `layout_1_1`, where setup stood at +7.18 ps after the reroute; it stays in the flow as the last repair of every layout. The back-end stages run at 12 threads (`BACKEND_CORES`). In the release run (`runs/release_1_0.rst`, a fresh clone with nothing else on the machine) synthesis took 5.0 minutes, floorplan and placement 17.6, the clock tree 15.0, global route 25.4, detailed route 59.7, the final report and GDS 7.1, the ECO with its extraction 17.8, the ECO reroute 36.3 in one attempt, and the ECO's GDS with the threshold-voltage ECO 18.2, so `make layout` took 3 h 22 min. The hand-off then took 14.8 minutes and the sign-off run 55.2, with the own checks beside it, so one `make signoff` took 4 h 32 min.
 
 `make handoff` writes the hand-off views of the final database into `build/handoff/`: GDS, the netlist with and without supply pins, the abstract LEF, Liberty models at SS, TT and FF in the functional mode (each corner in an OpenROAD session of its own, from the functional SDC without driving cells), SPEF at each corner from sign-off's extraction, and the SDC of both modes. `make handoff-views` copies the LEF and the three Liberty models into `views/`, and sign-off's rebuilt check compares those with the ones just built.
 
