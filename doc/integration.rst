@@ -3,7 +3,7 @@ Kagera-ORX integration
 
 Kagera-ORX is one flat ASAP7 block, ``kagera_orx``, with 11 SRAM macros and four mutually asynchronous clocks. The chip places two copies, one for each observation receiver, beside the TX front end's row. This guide gives you what you need to place, power, clock and time the block on the chip. What the block does at its ports and registers is specified in :doc:`interface`.
 
-Figures that come from the layout name the run that measured them, each in a table with its run beside it. The clocks, offsets, power and views come from release 1.0, run ``release_1_0``: one ``make signoff`` from a fresh clone of commit ``2fd4826``, which reads SIGNOFF PASS and misses only the project's own core_clk insertion target (see Open items). The RTL in this tree is that of release 1.1, which is not yet made; the record of its layout run ``layout_1_1`` in ``runs/`` gives that layout's figures, and release 1.1 will replace the figures below. The other layout figures come from run ``layout_margin`` (commit ``35fcea3``, not signed off) until a later run measures them again. Positions of pins, macros and supply straps follow from the floorplan scripts and the fixed outline. They were read from the floorplan database of ``make floorplan`` at commit ``a5ad156``, the first commit with the outline fixed.
+Figures that come from the layout name the run that measured them, each in a table with its run beside it. The RTL in this tree is that of release 1.1, which is not yet made. The views, the scheduled-offset table, the clock figures and the scan chains come from run ``candidate_1_1``, the layout of that RTL whose views release 1.1 must build again (``runs/candidate_1_1.rst``). The power figures and the open items come from release 1.0, run ``release_1_0``: one ``make signoff`` from a fresh clone of commit ``2fd4826``, which reads SIGNOFF PASS and misses only the project's own core_clk insertion target (see Open items); the record of run ``candidate_1_1`` gives the same figures for release 1.1's layout, and release 1.1 will replace them. The other layout figures come from run ``layout_margin`` (commit ``35fcea3``, not signed off) until a later run measures them again. Positions of pins, macros and supply straps follow from the floorplan scripts and the fixed outline. They were read from the floorplan database of ``make floorplan`` at commit ``a5ad156``, the first commit with the outline fixed.
 
 Views
 -----
@@ -28,7 +28,7 @@ Views
      - one file for each mode
    * - LEF, Liberty
      - ``views/kagera_orx.lef``, ``views/kagera_orx_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - written by ``make handoff`` from the final database of run ``eco_pin_stubs`` and built again, byte for byte, by the release run, whose sign-off compares them (rebuilt, 4 of 4). The Liberty models are of the functional mode
+     - written by ``make handoff`` from the final database of run ``candidate_1_1``; the release run of release 1.1 builds them again and its sign-off compares them (rebuilt). The Liberty models are of the functional mode
 
 Outline
 -------
@@ -253,37 +253,37 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
    * - core_clk
      - north, x = 155.580 um
      - 1.0 ns
-     - 393.6 ps
-     - 308.7 ps
-     - 262.3 ps
-     - 65.6 ps, 55.6 ps
-     - ``release_1_0``
+     - 396.4 ps
+     - 320.3 ps
+     - 278.5 ps
+     - 68.4 ps, 70.4 ps
+     - ``candidate_1_1``
    * - adc_clk
      - south, x = 4.140 um
      - 2.7127 ns
-     - 143.6 ps
-     - 107.4 ps
-     - 87.8 ps
-     - 50.7 ps, 32.6 ps
-     - ``release_1_0``
+     - 139.9 ps
+     - 103.8 ps
+     - 84.1 ps
+     - 45.6 ps, 27.9 ps
+     - ``candidate_1_1``
    * - tx_clk
      - south, x = 147.564 um
      - 2.0345 ns
-     - 142.7 ps
-     - 105.5 ps
-     - 85.4 ps
-     - 49.1 ps, 29.7 ps
-     - ``release_1_0``
+     - 157.1 ps
+     - 115.8 ps
+     - 93.2 ps
+     - 51.1 ps, 31.6 ps
+     - ``candidate_1_1``
    * - pclk
      - west, y = 104.364 um
      - 10.0 ns
-     - 232.5 ps
-     - 175.5 ps
-     - 145.8 ps
-     - 54.9 ps, 35.0 ps
-     - ``release_1_0``
+     - 216.0 ps
+     - 161.6 ps
+     - 132.8 ps
+     - 61.4 ps, 38.0 ps
+     - ``candidate_1_1``
 
-Insertion is the latest clock arrival at a register, measured from the port midway between the early and the late path, and skew is the spread of arrivals over a domain's registers outside the scheduled sinks, both with the sign-off parasitics (``make targets`` on the final database of run ``release_1_0``). The specification limits are 350 ps of insertion, to match the TX front end's tree, and 80 ps of skew. core_clk meets skew and misses insertion: its registers arrive from 328.0 to 393.6 ps at SS around a mean of 357.6 ps, 233.1 ps at FF (see Open items). Balance a neighbour's tree against that mean, not the latest register.
+Insertion is the latest clock arrival at a register, measured from the port midway between the early and the late path, and skew is the spread of arrivals over a domain's registers outside the scheduled sinks, both with the sign-off parasitics (``make targets`` on the final database of run ``candidate_1_1``, whose views are in the tree). The specification limits are 350 ps of insertion, to match the TX front end's tree, and 80 ps of skew. core_clk meets skew and misses insertion: its registers arrive from 328.1 to 396.4 ps at SS around a mean of 349.1 ps, 228.7 ps at FF (see Open items). Balance a neighbour's tree against that mean, not the latest register.
 
 The clock pins of the 11 macros are scheduled early on purpose. Each offset, the path it serves and its achieved arrival at SS and FF are listed in :doc:`Scheduled clock offsets <offsets>`. These sinks are excluded from the skew figures above.
 
@@ -408,7 +408,7 @@ The block has full scan in eight chains, each in one clock domain. The 128 synch
      - pclk
      - 551
 
-The lengths and inversions were traced through the final netlist of release 1.0 by ``make scan-sim`` (run ``release_1_0``), which then measured each length by shifting: chains 0 to 3 and 5 do not invert the shifted data, and chains 4, 6 and 7 invert it. They equal the counts on the floorplan database at commit ``a5ad156`` by the domain rule of ``flow/scan_stitch.tcl``, since later stages add no scan flops. The RTL of release 1.1 adds one pclk register, so chain 7 holds 552 flops in run ``layout_1_1`` (``make scan-sim``, 8 of 8 chains shift).
+The lengths and inversions were traced through the final netlist of release 1.0 by ``make scan-sim`` (run ``release_1_0``), which then measured each length by shifting: chains 0 to 3 and 5 do not invert the shifted data, and chains 4, 6 and 7 invert it. They equal the counts on the floorplan database at commit ``a5ad156`` by the domain rule of ``flow/scan_stitch.tcl``, since later stages add no scan flops. The RTL of release 1.1 adds one pclk register, so chain 7 holds 552 flops in its candidate layout, run ``candidate_1_1`` (``make scan-sim``, 8 of 8 chains shift, the others as above).
 
 To shift, hold test_mode and scan_en high, hold every reset port high (released), and run all four clocks at 100 MHz. scan_en opens every clock gate, and test_mode bypasses the reset synchronizers. Each scan_in bit is sampled on the rising edge of its chain's clock, and scan_out changes after that edge. The scan flop (SDFH) has only an inverted output, so a chain inverts the shifted data once for each flop and each inverter along it. The inversion of each chain is given above. ``make scan-sim`` shifts a random pattern through all eight chains of a database and checks every bit against the traced length and inversion.
 
@@ -444,7 +444,7 @@ The drop is static, at SS (0.63 V), and is the block's own drop. The chip's drop
 Open items
 ----------
 
-Sign-off passes on release 1.0 (run ``release_1_0``). The layout of release 1.1's RTL (run ``layout_1_1``) also missed one scheduled offset, u_aligner.ref_q[6] by 22.5 ps, which a flow change not yet measured on a full run addresses (``signoff/pending``). The items below are the project's own misses, held in ``signoff/pending`` with their figures, as is one mutant survivor of the testbench that changes no output.
+Sign-off passes on release 1.0 (run ``release_1_0``). Release 1.1's candidate layout (run ``candidate_1_1``) meets every scheduled offset and misses core_clk insertion by 46.4 ps (396.4 ps at SS, register mean 349.1 ps). The items below are the project's own misses, held in ``signoff/pending`` with their figures, as is one mutant survivor of the testbench that changes no output.
 
 .. list-table::
    :header-rows: 1

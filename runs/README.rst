@@ -246,6 +246,24 @@ Each run below went through the project's flow (``make synth``, ``make floorplan
      - base route 0 markers in 56 min; ECO reroute 0 markers in one attempt (45 min); sign-off DRC, routing and LVS pass
      - SIGNOFF FAIL, 27 passed, rebuilt failed on release 1.0's views; core_clk insertion 393.2 ps (listed miss); u_aligner.ref_q[6] 22.5 ps from its offset (new miss, alone on a copy of its group's clock gate; fixed at 2531682, trials in the record); 120,919 cells, hold buffers 3.75%
 
+   * - `taps_1_1 <taps_1_1.rst>`_ (make signoff from a fresh clone of 1a054d4, default threads, stopped in the ECO reroute)
+     - routed base database and ECO; the ECO's offset report
+     - not measured
+     - not measured
+     - not measured
+     - none
+     - base route 0 markers
+     - gate copies matched at the clock tree (spread 0.7 ps, 3.1 ps after routing); the ECO's retune on the group's mean left u_aligner.ref_q[6] +19.4 ps at SS; fixed at 536c96d
+
+   * - `candidate_1_1 <candidate_1_1.rst>`_ (release 1.1's candidate: the base database of taps_1_1 through the ECO stages and make signoff-checks at 536c96d)
+     - final database; full sign-off run, hand-off, make targets, scan shift and reset X check
+     - +9.80 ps on the final database (sign-off, SS); the threshold-voltage ECO swapped no cell
+     - 0
+     - +4.80 ps at FF
+     - none
+     - ECO reroute 0 markers in one attempt (35 min); sign-off DRC, routing and LVS pass
+     - SIGNOFF FAIL, 27 passed, rebuilt failed on release 1.0's views and passes 4 of 4 with this run's; every offset within 12.8 ps; core_clk insertion 396.4 ps (listed miss); hold buffers 3.78%; its views are in the tree
+
 The layout picture ``kagera_orx_final.png`` shows the final database of release 1.0 (run ``release_1_0``, the same picture as run ``closure_strip_vt``) (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
 
 ``kagera_orx_routed.png`` is the flow's own picture of the routed layout of run ``layout_first``, written by its final report.

@@ -4,15 +4,15 @@ Kagera-ORX is the dual-band observation analyzer of a multiband base-station tra
 
 ![Routed layout](runs/kagera_orx_final.png)
 
-**Status: release 1.0 (commit `2fd4826`), SIGNOFF PASS, not signed off in full.** One `make signoff` from a fresh clone of `2fd4826` with an empty build folder (run `release_1_0`, `runs/release_1_0.rst`, 4 h 32 min at the default threads) built the block to GDS, ECOs included, and read `SIGNOFF PASS kagera_orx: 29 passed` with setup +3.94 ps at SS and hold +4.73 ps at FF. The project's own checks on that database meet core_clk skew (65.6 ps at SS, 55.6 ps at FF), every scheduled offset (within 11.9 ps of its schedule at SS and FF), hold buffers, SLVT share, outline, scan shift and the reset X check, and miss core_clk insertion (393.6 ps at SS against 350 ps), so `make signoff` ends with that failure and the block is not signed off in full. The miss has had six attempts and stays in `signoff/pending` with its best figure and cause, and the release goes on from this database, as do the hand-off views in `views/`, `doc/offsets.rst` and the figures below.
+**Status: release 1.0 (commit `2fd4826`), SIGNOFF PASS, not signed off in full.** One `make signoff` from a fresh clone of `2fd4826` with an empty build folder (run `release_1_0`, `runs/release_1_0.rst`, 4 h 32 min at the default threads) built the block to GDS, ECOs included, and read `SIGNOFF PASS kagera_orx: 29 passed` with setup +3.94 ps at SS and hold +4.73 ps at FF. The project's own checks on that database meet core_clk skew (65.6 ps at SS, 55.6 ps at FF), every scheduled offset (within 11.9 ps of its schedule at SS and FF), hold buffers, SLVT share, outline, scan shift and the reset X check, and miss core_clk insertion (393.6 ps at SS against 350 ps), so `make signoff` ends with that failure and the block is not signed off in full. The miss has had six attempts and stays in `signoff/pending` with its best figure and cause, and release 1.0 goes on from this database.
 
-Release 1.1 carries the RTL mends of commit `d72e2db`: an APB transfer is held from the moment presetn or core_rst_n is asserted, and a coef_last beat that transfers at the edge where a core reset or CTRL.ABORT clears the output is counted in CAPTURE_COUNT. The RTL, testbench and documents in the tree are release 1.1's; release 1.1 itself is not yet made. Its layout run (`layout_1_1`, `runs/layout_1_1.rst`, `make signoff` from a fresh clone of `48c3433`) passed every sign-off item but `rebuilt`, which compared release 1.0's views, with setup +7.18 ps at SS and hold +4.85 ps at FF, and its own checks missed core_clk insertion (393.2 ps at SS, the listed miss) and, new, one scheduled offset: `u_aligner.ref_q[6]` 22.5 ps off, alone on a copy of its group's clock gate. Commit `2531682` matches such copies in ICG size at the clock tree and in the ECO (worst offset 9.3 ps in a trial on that run's routed database, before the reroute). Release 1.1 is the clean-checkout `make signoff` that follows once a run with that fix has built its views; until then release 1.0 stays the release, and the views, `doc/offsets.rst` and the figures below are its own.
+Release 1.1 carries the RTL mends of commit `d72e2db`: an APB transfer is held from the moment presetn or core_rst_n is asserted, and a coef_last beat that transfers at the edge where a core reset or CTRL.ABORT clears the output is counted in CAPTURE_COUNT. The RTL, testbench and documents in the tree are release 1.1's; release 1.1 itself is not yet made. Its candidate layout is run `candidate_1_1` (`runs/candidate_1_1.rst`): the routed base database of `make signoff` from a fresh clone of `1a054d4` (run `taps_1_1`, `runs/taps_1_1.rst`) taken through the ECO stages and the sign-off steps of `make signoff` with the flow of commit `536c96d`, which changes only the ECO's clock script. Its full sign-off run read `SIGNOFF FAIL kagera_orx: 27 passed; failed: rebuilt`, since `rebuilt` compared release 1.0's views; with this run's views, now in `views/`, `signoff run --only rebuilt` passes 4 of 4. Setup is +9.80 ps at SS, hold +4.80 ps at FF, port skew 47.6 ps (limit 50), IR drop 2.55% at 101.2 mW, and gatesim passes 24 of 24. Its own checks met every scheduled offset (within 12.8 ps of its schedule, `u_aligner.ref_q[6]` included, which missed by 22.5 ps in run `layout_1_1`), skew, hold buffers, SLVT share and outline, and missed only core_clk insertion (396.4 ps at SS, register mean 349.1 ps). The views in `views/`, `doc/offsets.rst`, `runs/signoff.csv` and the clock figures of the integration notes are that run's. Release 1.1 is the clean-checkout `make signoff` of the commit that holds them, which must build the same views; until it reads SIGNOFF PASS, release 1.0 stays the release and the table below gives release 1.0's figures, except the rows that name `candidate_1_1`.
 
 The core_clk trunk, which replaces the top of the core_clk tree, is deferred: it stays in the flow behind `KAGERA_CLOCK_TRUNK=1`, off by default. On the placement of release 1.0 it read 317.5 ps at SS at the clock-tree stage with every offset within 9.3 ps (run `cts_trunk_taps`), and a routed trial without ECO 344.0 ps on the sign-off extraction with skew 58.4 ps and port skew 28.8 ps (run `trunk_routed`), over the 335 ps that the plan asks before adoption; that trunk ran on M4 and M5 instead of M6 and M7.
 
 ## Targets and results
 
-Figures come from the run named beside them (records in `runs/`), on its final (ECO) database with the sign-off parasitics unless a row says otherwise. The macros have typical-only Liberty, so timing through them is an estimate. Run `release_1_0` is the clean-checkout `make signoff` of commit `2fd4826`, release 1.0.
+Figures come from the run named beside them (records in `runs/`), on its final (ECO) database with the sign-off parasitics unless a row says otherwise. The macros have typical-only Liberty, so timing through them is an estimate. Run `release_1_0` is the clean-checkout `make signoff` of commit `2fd4826`, release 1.0, and run `candidate_1_1` the candidate layout of release 1.1, whose views are in the tree.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -21,8 +21,8 @@ Figures come from the run named beside them (records in `runs/`), on its final (
 | Port budgets and skew at port registers | sign-off's port skew limit of 50 ps | core_clk 22.5 ps at SS, other clocks at most 39.0 ps (70.9 ps at the coefficient output in `closure_release`) | `release_1_0`, `2fd4826` |
 | core_clk skew outside scheduled sinks | 80 ps | 65.6 ps at SS, 55.6 ps at FF | `release_1_0` (`make targets`), `2fd4826` |
 | adc_clk, tx_clk, pclk skew | 80 ps | at most 54.9 ps at SS and 35.0 ps at FF | `release_1_0` (`make targets`), `2fd4826` |
-| Insertion delay | 350 ps | core_clk 393.6 ps at SS (miss), 308.7 ps at TT, 262.3 ps at FF, with the register mean at 357.6 ps at SS; adc_clk, tx_clk and pclk at most 232.5 ps at SS. Best routed: 391.0 ps at SS (`layout_margin`); the deferred trunk reached 317.5 ps at the clock-tree stage (`cts_trunk_taps`) and 344.0 ps routed without ECO (`trunk_routed`) | `release_1_0` (`make targets`), `2fd4826` |
-| Scheduled offsets (SRAM -80 ps SS / -58 ps FF, correlator reference -40 / -29 ps) | within 15 ps, at most 150 ps | every offset within 11.9 ps at SS and FF (ten banks within 6.5 ps, Gram macro 11.8 ps, correlator group 11.9 ps); table in `doc/offsets.rst` | `release_1_0` (`make targets`, `make offsets-table`), `2fd4826` |
+| Insertion delay | 350 ps | core_clk 393.6 ps at SS (miss), 308.7 ps at TT, 262.3 ps at FF, with the register mean at 357.6 ps at SS; adc_clk, tx_clk and pclk at most 232.5 ps at SS. Release 1.1's candidate (`candidate_1_1`): 396.4 ps at SS, register mean 349.1 ps. Best routed: 391.0 ps at SS (`layout_margin`); the deferred trunk reached 317.5 ps at the clock-tree stage (`cts_trunk_taps`) and 344.0 ps routed without ECO (`trunk_routed`) | `release_1_0` (`make targets`), `2fd4826` |
+| Scheduled offsets (SRAM -80 ps SS / -58 ps FF, correlator reference -40 / -29 ps) | within 15 ps, at most 150 ps | every offset within 12.8 ps at SS and FF (ten banks within 4.5 ps, Gram macro 8.4 ps, correlator group 12.8 ps); table in `doc/offsets.rst`. Release 1.0: within 11.9 ps | `candidate_1_1` (`make targets`, `make offsets-table`), `536c96d` |
 | Hold-buffer area | under 10% of cell area | 3.90% (9,106 buffers, 665.8 um2) | `release_1_0` (`make targets`), `2fd4826` |
 | SLVT share | at most 32% of cells | 4.9% (6,078 cells) | `release_1_0` (`make targets`), `2fd4826` |
 | Outline | 1.6:1 at 52% starting utilization, die 60,950 to 61,050 um2 | core 306.88 x 191.70 um (1.601), die 311.20 x 196.02 um (61,002 um2, sign-off's goal met), 52.1% at the floorplan | `release_1_0` (`make targets`), `2fd4826` |
@@ -79,8 +79,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
 
 ## Verification
 
-The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/verification.rst`) was written from the specification and checks the engine's results bit for bit against the reference model. All twelve runs pass on the RTL, coverage reaches 99.7% of lines and 98.8% of branches, and the sign-off mutant check passes its bars (29 of 30 and 20 of 20 caught at `df45347`, the survivor changing no output). All 24 gate-level runs pass on both netlists of release 1.0 (run `release_1_0`) and of the layout of release 1.1's RTL (run `layout_1_1`). Each engine unit also has a unit test against its model under `tests/unit/`. The reset X check (`make xcheck`) and the scan shift simulation through all eight chains (`make scan-sim`) pass on the final database of release 1.0 (run `release_1_0`: 815 checks, 8 of 8 chains), and each fails on its bad input. The clock, cell and outline target check (`make targets`) and the offset table fail on their damaged copies as they must (`make targets-bad`, run `release_1_0`).
+The top-level testbench (`tb/kagera_orx_tb.sv`, twelve runs, described in `doc/verification.rst`) was written from the specification and checks the engine's results bit for bit against the reference model. All twelve runs pass on the RTL, coverage reaches 99.7% of lines and 98.8% of branches, and the sign-off mutant check passes its bars (29 of 30 and 20 of 20 caught at `df45347`, the survivor changing no output). All 24 gate-level runs pass on both netlists of release 1.0 (run `release_1_0`) and of the layout of release 1.1's RTL (run `layout_1_1`). Each engine unit also has a unit test against its model under `tests/unit/`. The reset X check (`make xcheck`) and the scan shift simulation through all eight chains (`make scan-sim`) pass on the final database of release 1.0 (run `release_1_0`: 815 checks, 8 of 8 chains) and on that of release 1.1's candidate (run `candidate_1_1`: 754 checks, 8 of 8 chains), and each fails on its bad input. The clock, cell and outline target check (`make targets`) and the offset table fail on their damaged copies as they must (`make targets-bad`, runs `release_1_0` and `candidate_1_1`).
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure. Sign-off has no open check on release 1.0; the rows left are the project's own. core_clk insertion is 393.6 ps at SS against 350 ps, with the register mean at 357.6 ps, so it is the tree as a whole and not one branch; the six attempts and their best figures are in the pending row, and it is the reason the block is not signed off in full. The layout of release 1.1's RTL also missed one scheduled offset (`u_aligner.ref_q[6]`, 22.5 ps in run `layout_1_1`), whose fix at `2531682` is not yet measured on a full run. The placed size stays about 2.5 times the estimate of 48,000 instances, for the reasons in the plan's size table. One mutant survivor changes no output. The ECO reroute's DRT-1231 stops of earlier runs are fixed (`runs/eco_pin_stubs.rst`), and the release run rerouted in one attempt.
+Every open item stands in `signoff/pending` with its figure. Sign-off has no open check on release 1.0; the rows left are the project's own. core_clk insertion is 393.6 ps at SS against 350 ps, with the register mean at 357.6 ps, so it is the tree as a whole and not one branch; the six attempts and their best figures are in the pending row, and it is the reason the block is not signed off in full. In release 1.1's candidate layout (run `candidate_1_1`) it is 396.4 ps at SS with the register mean at 349.1 ps. The placed size stays about 2.5 times the estimate of 48,000 instances, for the reasons in the plan's size table. One mutant survivor changes no output. The ECO reroute's DRT-1231 stops of earlier runs are fixed (`runs/eco_pin_stubs.rst`), and the release run rerouted in one attempt.
