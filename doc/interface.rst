@@ -305,7 +305,7 @@ CTRL and DBG_CMD are core-side registers. Every other register is served in the 
      - Outcome
    * - Write to CTRL or DBG_CMD
      - core_rst_n asserted, or its release not yet seen in the pclk domain (STATUS.CORE_IN_RESET = 1)
-     - completes with PSLVERR, no effect. Set up while STATUS.CORE_IN_RESET reads 1, it takes no wait state, and set up in the two pclk cycles before, at most two
+     - completes with PSLVERR. It has no effect, except that a debug access that the core had done before the assertion keeps it: a WRITE has written the word, and a READ may have loaded DBG_DATA0 to DBG_DATA3. Set up while STATUS.CORE_IN_RESET reads 1, it takes no wait state, and set up in the two pclk cycles before, at most two
    * - Write to CTRL
      - a previous CTRL command still crossing
      - pready stays low until it has been taken, then the write completes without error

@@ -37,9 +37,9 @@ The control unit (orx_control) holds the APB register file in the pclk domain an
 APB access
 ^^^^^^^^^^
 
-prdata, pready and pslverr are registered. An access to any register other than CTRL and DBG_CMD completes with pready high in the first cycle of the access phase, which is no wait state, and never with PSLVERR. A write to a pclk-domain register takes effect at the end of the setup phase. The register map and reset values are those of the interface specification. RESULT_LAG holds each band's absolute peak lag as a 12-bit two's complement number, which covers every lag from -16 to 1038 (NOMINAL 0 to 1023). The lag ports of the sequencer, bank read and aligner are 12 bits wide for the same reason (LAG_BITS).
+prdata, pready and pslverr are registered, and the reset flags described below also force pready and pslverr without a clock edge. An access to any register other than CTRL and DBG_CMD completes with pready high in the first cycle of the access phase, which is no wait state, and never with PSLVERR. A write to a pclk-domain register takes effect at the end of the setup phase. The register map and reset values are those of the interface specification. RESULT_LAG holds each band's absolute peak lag as a 12-bit two's complement number, which covers every lag from -16 to 1038 (NOMINAL 0 to 1023). The lag ports of the sequencer, bank read and aligner are 12 bits wide for the same reason (LAG_BITS).
 
-A write to CTRL sends the five action bits to the core. It completes without a wait state when the previous command has been acknowledged, and otherwise holds pready low until it has. The command is launched on the pclk edge that completes the transfer, not at the end of the setup phase. Launched from the setup phase, a START could reach an idle ingest quickly enough for both streams to sample words before the write had completed. From the completing edge, the first words of a capture are sampled at least 8 ns later. A write to DBG_CMD holds pready low for the whole round trip to the core. If core_rst_n is asserted when either is set up, or while either waits or completes, the write ends with PSLVERR and has no effect. Its request is held back from the assertion on, through the asynchronous stage of the core reset synchronizer in pclk, and the transfer completes once the reset is seen in pclk, at most two pclk cycles later.
+A write to CTRL sends the five action bits to the core. It completes without a wait state when the previous command has been acknowledged, and otherwise holds pready low until it has. The command is launched on the pclk edge that completes the transfer, not at the end of the setup phase. Launched from the setup phase, a START could reach an idle ingest quickly enough for both streams to sample words before the write had completed. From the completing edge, the first words of a capture are sampled at least 8 ns later. A write to DBG_CMD holds pready low for the whole round trip to the core. If core_rst_n is asserted when either is set up, or while either waits or completes, the write ends with PSLVERR. It has no effect, except that a debug access that the core had already done keeps it. Its request is held back from the assertion on, through the asynchronous stage of the core reset synchronizer in pclk, and the transfer completes once the reset is seen in pclk, at most two pclk cycles later.
 
 A transfer that starts while the register file itself is in reset (presetn asserted, or released less than four pclk edges ago) waits with pready low and completes normally once the reset has been released. A transfer in progress when presetn is asserted waits with pready low and is served again from its access phase once the register file has left reset. The slave starts a transfer from its access phase when it did not see the setup phase.
 
