@@ -3,7 +3,7 @@ Kagera-ORX integration
 
 Kagera-ORX is one flat ASAP7 block, ``kagera_orx``, with 11 SRAM macros and four mutually asynchronous clocks. The chip places two copies, one for each observation receiver, beside the TX front end's row. This guide gives you what you need to place, power, clock and time the block on the chip. What the block does at its ports and registers is specified in :doc:`interface`.
 
-Figures that come from the layout name the run that measured them, each in a table with its run beside it. The RTL in this tree is that of release 1.1, which is not yet made. The views, the scheduled-offset table, the clock figures and the scan chains come from run ``candidate_1_1``, the layout of that RTL whose views release 1.1 must build again (``runs/candidate_1_1.rst``). The power figures and the open items come from release 1.0, run ``release_1_0``: one ``make signoff`` from a fresh clone of commit ``2fd4826``, which reads SIGNOFF PASS and misses only the project's own core_clk insertion target (see Open items); the record of run ``candidate_1_1`` gives the same figures for release 1.1's layout, and release 1.1 will replace them. The other layout figures come from run ``layout_margin`` (commit ``35fcea3``, not signed off) until a later run measures them again. Positions of pins, macros and supply straps follow from the floorplan scripts and the fixed outline. They were read from the floorplan database of ``make floorplan`` at commit ``a5ad156``, the first commit with the outline fixed.
+Figures that come from the layout name the run that measured them, each in a table with its run beside it. The views, the scheduled-offset table, the clock figures, the scan chains, the power figures and the open items come from release 1.1, run ``release_1_1``: one ``make signoff`` from a fresh clone of commit ``56f7eef``, which reads SIGNOFF PASS and misses only the project's own core_clk insertion target (see Open items). The other layout figures come from run ``layout_margin`` (commit ``35fcea3``, not signed off) until a later run measures them again. Positions of pins, macros and supply straps follow from the floorplan scripts and the fixed outline. They were read from the floorplan database of ``make floorplan`` at commit ``a5ad156``, the first commit with the outline fixed.
 
 Views
 -----
@@ -28,7 +28,7 @@ Views
      - one file for each mode
    * - LEF, Liberty
      - ``views/kagera_orx.lef``, ``views/kagera_orx_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - written by ``make handoff`` from the final database of run ``candidate_1_1``; the release run of release 1.1 builds them again and its sign-off compares them (rebuilt). The Liberty models are of the functional mode
+     - written by ``make handoff`` from the final database of run ``release_1_1``, whose sign-off built them again byte for byte (rebuilt). The Liberty models are of the functional mode
 
 Outline
 -------
@@ -47,7 +47,7 @@ The outline was fixed with the RTL, so a later change of the logic moves the uti
    * - Core aspect
      - 1.601
    * - Starting utilization (cells, taps and macros)
-     - 52.1% (run ``release_1_0``, ``make targets``)
+     - 51.9% (run ``release_1_1``, ``make targets``)
 
 The core leaves a margin of 2.16 um on every side. No signal pin lies on the east edge.
 
@@ -257,7 +257,7 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
      - 320.3 ps
      - 278.5 ps
      - 68.4 ps, 70.4 ps
-     - ``candidate_1_1``
+     - ``release_1_1``
    * - adc_clk
      - south, x = 4.140 um
      - 2.7127 ns
@@ -265,7 +265,7 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
      - 103.8 ps
      - 84.1 ps
      - 45.6 ps, 27.9 ps
-     - ``candidate_1_1``
+     - ``release_1_1``
    * - tx_clk
      - south, x = 147.564 um
      - 2.0345 ns
@@ -273,7 +273,7 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
      - 115.8 ps
      - 93.2 ps
      - 51.1 ps, 31.6 ps
-     - ``candidate_1_1``
+     - ``release_1_1``
    * - pclk
      - west, y = 104.364 um
      - 10.0 ns
@@ -281,9 +281,9 @@ All four clocks are mutually asynchronous. Every register of the block is clocke
      - 161.6 ps
      - 132.8 ps
      - 61.4 ps, 38.0 ps
-     - ``candidate_1_1``
+     - ``release_1_1``
 
-Insertion is the latest clock arrival at a register, measured from the port midway between the early and the late path, and skew is the spread of arrivals over a domain's registers outside the scheduled sinks, both with the sign-off parasitics (``make targets`` on the final database of run ``candidate_1_1``, whose views are in the tree). The specification limits are 350 ps of insertion, to match the TX front end's tree, and 80 ps of skew. core_clk meets skew and misses insertion: its registers arrive from 328.1 to 396.4 ps at SS around a mean of 349.1 ps, 228.7 ps at FF (see Open items). Balance a neighbour's tree against that mean, not the latest register.
+Insertion is the latest clock arrival at a register, measured from the port midway between the early and the late path, and skew is the spread of arrivals over a domain's registers outside the scheduled sinks, both with the sign-off parasitics (``make targets`` on the final database of run ``release_1_1``). The specification limits are 350 ps of insertion, to match the TX front end's tree, and 80 ps of skew. core_clk meets skew and misses insertion: its registers arrive from 328.1 to 396.4 ps at SS around a mean of 349.1 ps, 228.7 ps at FF (see Open items). Balance a neighbour's tree against that mean, not the latest register.
 
 The clock pins of the 11 macros are scheduled early on purpose. Each offset, the path it serves and its achieved arrival at SS and FF are listed in :doc:`Scheduled clock offsets <offsets>`. These sinks are excluded from the skew figures above.
 
@@ -406,9 +406,9 @@ The block has full scan in eight chains, each in one clock domain. The 128 synch
    * - 7
      - scan_in[7], scan_out[7]
      - pclk
-     - 551
+     - 552
 
-The lengths and inversions were traced through the final netlist of release 1.0 by ``make scan-sim`` (run ``release_1_0``), which then measured each length by shifting: chains 0 to 3 and 5 do not invert the shifted data, and chains 4, 6 and 7 invert it. They equal the counts on the floorplan database at commit ``a5ad156`` by the domain rule of ``flow/scan_stitch.tcl``, since later stages add no scan flops. The RTL of release 1.1 adds one pclk register, so chain 7 holds 552 flops in its candidate layout, run ``candidate_1_1`` (``make scan-sim``, 8 of 8 chains shift, the others as above).
+The lengths and inversions were traced through the final netlist of release 1.1 by ``make scan-sim`` (run ``release_1_1``), which then measured each length by shifting: chains 0 to 3, 5 and 7 do not invert the shifted data, and chains 4 and 6 invert it. The lengths of chains 0 to 6 equal the counts on the floorplan database at commit ``a5ad156`` by the domain rule of ``flow/scan_stitch.tcl``, since later stages add no scan flops. The RTL of release 1.1 adds one pclk register to chain 7, which held 551 flops and inverted in release 1.0.
 
 To shift, hold test_mode and scan_en high, hold every reset port high (released), and run all four clocks at 100 MHz. scan_en opens every clock gate, and test_mode bypasses the reset synchronizers. Each scan_in bit is sampled on the rising edge of its chain's clock, and scan_out changes after that edge. The scan flop (SDFH) has only an inverted output, so a chain inverts the shifted data once for each flop and each inverter along it. The inversion of each chain is given above. ``make scan-sim`` shifts a random pattern through all eight chains of a database and checks every bit against the traced length and inversion.
 
@@ -425,26 +425,26 @@ Power and IR drop
      - Limit
      - Run
    * - Power
-     - 102.7 mW
+     - 101.2 mW
      -
-     - ``release_1_0`` (sign-off)
+     - ``release_1_1`` (sign-off)
    * - Static IR drop, VDD
-     - 2.69%
+     - 2.55%
      - 3%
-     - ``release_1_0`` (sign-off)
+     - ``release_1_1`` (sign-off)
    * - Static IR drop, VSS
-     - 1.46%
+     - 1.57%
      - 3%
-     - ``release_1_0`` (sign-off)
+     - ``release_1_1`` (sign-off)
 
 The standard cells switch with the activity of the testbench's workload run (``+test=workload``, continuous captures with both streams running), which :doc:`verification` names as the source of the power figures. The macros are taken at the specification's 3 mW for each 256x128 macro and 1 mW for the Gram macro. The record gives the power as one total, without its corner or a split by domain.
 
-The drop is static, at SS (0.63 V), and is the block's own drop. The chip's drop from the bumps to the block's M9 pins adds to it, because drops in a hierarchy add, so leave room for the block's 2.69% in the budget of the chip's grid. The block's worst VDD point is a clock buffer above the macro row at (255.96, 103.41) um (17 mV).
+The drop is static, at SS (0.63 V), and is the block's own drop. The chip's drop from the bumps to the block's M9 pins adds to it, because drops in a hierarchy add, so leave room for the block's 2.55% in the budget of the chip's grid. The block's worst VDD point is a clock buffer above the macro row at (79.87, 103.41) um (16.1 mV).
 
 Open items
 ----------
 
-Sign-off passes on release 1.0 (run ``release_1_0``). Release 1.1's candidate layout (run ``candidate_1_1``) meets every scheduled offset and misses core_clk insertion by 46.4 ps (396.4 ps at SS, register mean 349.1 ps). The items below are the project's own misses, held in ``signoff/pending`` with their figures, as is one mutant survivor of the testbench that changes no output.
+Sign-off passes on release 1.1 (run ``release_1_1``). The items below are the project's own misses, held in ``signoff/pending`` with their figures, as is one mutant survivor of the testbench that changes no output.
 
 .. list-table::
    :header-rows: 1
@@ -454,10 +454,10 @@ Sign-off passes on release 1.0 (run ``release_1_0``). Release 1.1's candidate la
      - Run
      - Note
    * - core_clk insertion
-     - 393.6 ps at SS against 350 ps, register mean 357.6 ps
-     - ``release_1_0``
-     - up to 44 ps later than the specified match to the neighbour's tree, so time the coefficient stream with the block's own timing views
+     - 396.4 ps at SS against 350 ps, register mean 349.1 ps
+     - ``release_1_1``
+     - up to 46 ps later than the specified match to the neighbour's tree, so time the coefficient stream with the block's own timing views
    * - Size
-     - 123,564 placed standard cells (17,067 um2) and 11 macros against about 48,000 placed instances
-     - ``release_1_0``
+     - 121,001 placed standard cells (16,834 um2) and 11 macros against about 48,000 placed instances
+     - ``release_1_1``
      - the outline is fixed, so the die does not change

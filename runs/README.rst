@@ -262,8 +262,17 @@ Each run below went through the project's flow (``make synth``, ``make floorplan
      - +4.80 ps at FF
      - none
      - ECO reroute 0 markers in one attempt (35 min); sign-off DRC, routing and LVS pass
-     - SIGNOFF FAIL, 27 passed, rebuilt failed on release 1.0's views and passes 4 of 4 with this run's; every offset within 12.8 ps; core_clk insertion 396.4 ps (listed miss); hold buffers 3.78%; its views are in the tree
+     - SIGNOFF FAIL, 27 passed, rebuilt failed on release 1.0's views and passes 4 of 4 with this run's; every offset within 12.8 ps; core_clk insertion 396.4 ps (listed miss); hold buffers 3.78%; its views are those of release 1.1
 
-The layout picture ``kagera_orx_final.png`` shows the final database of release 1.0 (run ``release_1_0``, the same picture as run ``closure_strip_vt``) (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
+   * - `release_1_1 <release_1_1.rst>`_ (release 1.1: make signoff from a fresh clone of 56f7eef, default threads, 4 h 48 min)
+     - final database; full sign-off run, hand-off, make targets, scan shift and reset X check
+     - +9.80 ps on the final database (sign-off, SS); the threshold-voltage ECO swapped no cell
+     - 0
+     - +4.80 ps at FF
+     - none
+     - base route 0 markers in 56 min; ECO reroute 0 markers in one attempt (34 min); sign-off DRC, routing and LVS pass
+     - SIGNOFF PASS, 28 passed (lock not applicable in the clone), views rebuilt byte for byte; databases as taps_1_1 and candidate_1_1 (same MD5); core_clk insertion 396.4 ps (listed miss), skew 68.4 ps at SS, every offset within 12.8 ps; 121,001 cells, hold buffers 3.78%
+
+The layout picture ``kagera_orx_final.png`` shows the final database of release 1.1 (run ``release_1_1``, the same database as run ``candidate_1_1``) (written by ``flow/layout_image.py``), and ``kagera_orx_place.png`` the latest placed run before it: standard cells in light blue, flops in darker blue, macros in navy, the soft blockages over the five macro channels hatched in orange and the signal pins in red.
 
 ``kagera_orx_routed.png`` is the flow's own picture of the routed layout of run ``layout_first``, written by its final report.

@@ -89,4 +89,4 @@ Own checks
 
 Every scheduled offset was met: the ten banks within 4.5 ps, the Gram macro within 8.4 ps, and the sixteen correlator registers within 12.8 ps, ``u_aligner.ref_q[6]`` the worst of them (7.2 ps on the ECO's own timing before the reroute). The core_clk registers arrive from 328.1 to 396.4 ps at SS around a mean of 349.1 ps (357.6 ps in release 1.0); skew is 68.4 ps at SS and 70.4 ps at FF (limit 80); adc_clk, tx_clk and pclk skew at most 61.4 ps and insertion at most 216.0 ps at SS; hold buffers 8,722 (636.2 um2, 3.78%), SLVT 5,306 cells (4.4%), core 306.88 x 191.70 um (1.601) at 51.9% starting utilization. ``make targets-bad`` failed each damaged copy for its own reason, and ``make offsets-table`` wrote ``doc/offsets.rst`` (12 of 12 rows met). The scan shift simulation passed 8 of 8 chains (chain 7 552 flops) in 877 s and failed its bad input; the reset X check passed 754 checks and failed its bad input (4 checks).
 
-``kagera_orx_candidate_1_1.png`` (written by ``flow/layout_image.py``) shows this run's final database. ``make handoff-views`` copied its LEF and Liberty models into ``views/``: the LEF is the same as release 1.0's, and the three Liberty models differ.
+``kagera_orx_final.png`` (written by ``flow/layout_image.py``) shows this run's final database, which run ``release_1_1`` rebuilt with the same MD5. ``make handoff-views`` copied its LEF and Liberty models into ``views/``: the LEF is the same as release 1.0's, and the three Liberty models differ.
